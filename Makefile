@@ -25,7 +25,7 @@ FLOW_SDC    = flow/flow.sdc constraints/func.sdc
 
 export PROJECT_ROOT FLOW_BUILD VIEWS_DIR
 
-.PHONY: synth floorplan place dplace cts groute check-floorplan check-flow check-clock flow-image clean-flow FORCE
+.PHONY: synth floorplan place dplace cts groute droute final handoff signoff check-floorplan check-flow check-clock check-scan power-sources flow-image clean-flow FORCE
 
 # Content stamps: a stage reruns only when the hash of its inputs and
 # settings changes, whatever the files' dates
@@ -82,7 +82,7 @@ floorplan: $(FLOW_BUILD)/6_pdn.odb
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC),$(PLACE_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN)))
+$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN)))
 $(eval $(call stage,dplace,$(FLOW_BUILD)/7_gplace.odb,8_dplace.odb,$(FLOW_SDC),$(SETUP_SLACK_MARGIN)))
 
 # report MODE
@@ -104,12 +104,64 @@ dplace: $(FLOW_BUILD)/reports/timing_func.rpt $(FLOW_BUILD)/reports/timing_shift
 # -----------------------------------------------------------------------------
 # Clock tree and global route
 # -----------------------------------------------------------------------------
-$(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)))
-$(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC),$(GRT_LAYER_ADJUST) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN)))
+$(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC),$(GATE_CELL) $(GATE_SINKS_MAX) $(GATE_SPAN_MAX) $(CTS_ARGS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)))
+$(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC),$(GRT_LAYER_ADJUST) $(GRT_ITERATIONS)))
 
 cts: $(FLOW_BUILD)/9_cts.odb
 
 groute: $(FLOW_BUILD)/10_groute.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+$(eval $(call stage,droute,$(FLOW_BUILD)/10_groute.odb,11_droute.odb,$(FLOW_SDC),$(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(ANTENNA_MARGIN)))
+
+droute: $(FLOW_BUILD)/11_droute.odb
+
+# -----------------------------------------------------------------------------
+# Fill, GDS and hand-off views
+# -----------------------------------------------------------------------------
+$(eval $(call stage,final,$(FLOW_BUILD)/11_droute.odb,final.odb,,))
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+	@test -f $@
+
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+GDS_LEFS    = $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)
+CELL_GDS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+$(eval $(call stamp,gds,$(FLOW_BUILD)/final.def flow/gds.py $(GDS_LEFS) $(CELL_GDS) $(ADDITIONAL_GDS),))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5
+	klayout -zz -rd in_def=$(FLOW_BUILD)/final.def -rd out_gds=$@ -rd top=$(DESIGN_NAME) \
+	    -rd tech_file=$(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt \
+	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(CELL_GDS) $(ADDITIONAL_GDS)" \
+	    -r flow/gds.py 2>&1 | tee $(FLOW_LOGS)/final_gds.log
+
+VIEWS_OUT = $(FLOW_BUILD)/views_out
+
+$(eval $(call stamp,abstract,$(FLOW_BUILD)/final.odb flow/abstract.tcl,))
+
+$(VIEWS_OUT)/cce.lef: $(FLOW_STAMPS)/abstract.md5
+	@mkdir -p $(@D)
+	IN_DB=$(FLOW_BUILD)/final.odb OUT_LEF=$@ $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_LOGS)/abstract.log >/dev/null
+	@test -f $@
+
+# views CORNER, Liberty files: one session for each corner
+define views
+$(eval $(call stamp,views_$(1),$(FLOW_BUILD)/final.odb constraints/func.sdc flow/views.tcl flow/setup.tcl $(2),))
+$(VIEWS_OUT)/cce_$(1).lib $(VIEWS_OUT)/cce_$(1).spef $(VIEWS_OUT)/cce_$(1).sdc &: $(FLOW_STAMPS)/views_$(1).md5
+	@mkdir -p $(FLOW_LOGS)
+	IN_DB=$(FLOW_BUILD)/final.odb CORNERS=$(1) VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log >/dev/null
+	@test -f $(VIEWS_OUT)/cce_$(1).lib
+endef
+
+$(eval $(call views,slow,$(SLOW_LIB_FILES)))
+$(eval $(call views,fast,$(FAST_LIB_FILES)))
+
+final: $(FLOW_BUILD)/final.gds
+
+handoff: $(VIEWS_OUT)/cce.lef $(foreach corner,$(CORNERS),$(VIEWS_OUT)/cce_$(corner).lib) $(FLOW_BUILD)/final.v
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -123,11 +175,20 @@ check-flow: $(FLOW_BUILD)/7_gplace.odb
 
 # Insertion and skew of core_clk at the slow corner, limits in ns
 CLOCK_DB      ?= $(FLOW_BUILD)/9_cts.odb
+CLOCK_SPEF    ?=
 CLOCK_LATENCY ?= 3.5
 CLOCK_SKEW    ?= 0.6
 
 check-clock: $(CLOCK_DB)
-	IN_DB=$< MAX_LATENCY=$(CLOCK_LATENCY) MAX_SKEW=$(CLOCK_SKEW) $(OPENROAD) scripts/check_clock.tcl
+	IN_DB=$< SPEF=$(CLOCK_SPEF) MAX_LATENCY=$(CLOCK_LATENCY) MAX_SKEW=$(CLOCK_SKEW) $(OPENROAD) scripts/check_clock.tcl
+
+# Scan shift through every chain of the final netlist
+check-scan: $(FLOW_BUILD)/final.v
+	tests/scan_shift/run.sh $< $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/scan_shift
+
+# Feed points of the [power] section, from the grid stage
+power-sources: $(FLOW_BUILD)/6_pdn.odb
+	IN_DB=$< $(OPENROAD) scripts/power_sources.tcl
 
 flow-image: $(FLOW_BUILD)/8_dplace.odb
 	IN_DB=$< BOXES=$(FLOW_BUILD)/8_dplace.boxes $(OPENROAD) flow/image.tcl
@@ -149,3 +210,20 @@ check-reset:
 
 test:
 	signoff run signoff/cce.toml --only lock,design,bench
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+# Every check of the command, then the project's own checks on the same
+# layout. Each runs even when an earlier one fails, and the target fails at
+# the end if any did.
+SIGNOFF_OUT = build/signoff/cce
+
+signoff: final handoff
+	@status=0; \
+	signoff run signoff/cce.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(VIEWS_OUT)/cce_slow.spef || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory check-reset || status=1; \
+	exit $$status

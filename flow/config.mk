@@ -77,6 +77,18 @@ export MIN_ROUTING_LAYER  = met1
 export MAX_ROUTING_LAYER  = met4
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Clock gates are split until each drives one compact group directly
+export GATE_CELL          = sky130_fd_sc_hd__sdlclkp_4
+export GATE_SINKS_MAX     = 24
+export GATE_SPAN_MAX      = 100
+
+# The tree builder buffers the clock ports only, so that no gated net gets a
+# tree of its own below its gate
+export CTS_ARGS           = -clk_nets {core_clk ring_clk}
+
+# -----------------------------------------------------------------------------
 # Timing
 # -----------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0.05
@@ -85,9 +97,16 @@ export HOLD_SLACK_MARGIN  = 0.05
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
-# Capacity kept back on met1 to met4 at global route only: the placer must
-# not read them. A flat sky130hd block with six SRAMs routed with these.
-export GRT_LAYER_ADJUST   = 0.45 0.35 0.10 0.10
-export ANTENNA_ITERATIONS = 5
+# Capacity kept back on met1 to met4 at global route only, since the placer
+# must not read them. met1 and met2 carry most of the demand of the middle
+# channel, so they keep the stock share back and no more.
+export GRT_LAYER_ADJUST   = 0.20 0.20 0.10 0.10
+export GRT_ITERATIONS     = 20
 export ANTENNA_MARGIN     = 30
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+export DROUTE_END_ITER       = 64
+export DROUTE_ANTENNA_ROUNDS = 3
 export NUM_CORES          = 8

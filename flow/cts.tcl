@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/geometry.tcl
 read_stage
 read_sdc flow/flow.sdc
 source $platform_dir/setRC.tcl
@@ -39,6 +40,110 @@ foreach iterm $sram_clocks {
 puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
 
 # =============================================================================
+# Clock gates cloned by region
+# =============================================================================
+# A gate whose registers spread over the middle channel gets a deep tree of
+# its own, which sets the insertion delay of the whole clock. Each gate is
+# split into gates that each drive one compact group of registers directly,
+# at most GATE_SINKS_MAX sinks within GATE_SPAN_MAX um, so that no gated net
+# needs a tree below its gate.
+set gate_sinks_max $::env(GATE_SINKS_MAX)
+set gate_span_max  [expr {$::env(GATE_SPAN_MAX) * [$block getDbUnitsPerMicron]}]
+
+# Halve a group across its longer side until it is small and compact enough
+proc split_group {insts sinks_max span_max} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $insts] <= $sinks_max && max($width, $height) <= $span_max} {
+        return [list $insts]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach inst $insts {
+        lappend keyed [list [lindex [$inst getLocation] $axis] $inst]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $sinks_max $span_max] \
+                   [split_group [lrange $sorted $half end] $sinks_max $span_max]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+# Every gate at the stronger drive, since each now drives its group directly
+set gate_master [[ord::get_db] findMaster $::env(GATE_CELL)]
+foreach gate $gates {
+    $gate swapMaster $gate_master
+}
+
+set clones 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [dict create]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend sinks [$iterm getInst] $iterm
+        }
+    }
+    set count [dict size $sinks]
+    set parts [split_group [dict keys $sinks] $gate_sinks_max $gate_span_max]
+    set groups [llength $parts]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lindex $parts $group]
+        if {$group == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region$group]
+            set net [odb::dbNet_create $block [$gated_net getName]_region$group]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $net
+            foreach inst $members {
+                foreach iterm [dict get $sinks $inst] {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            incr clones
+        }
+
+        # Centre of the group
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $clone setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+        $clone setPlacementStatus PLACED
+    }
+    if {$groups > 1} {
+        puts "cts: [$gate getName] clocks $count sinks, split into $groups gates"
+    }
+}
+puts "cts: $clones clock gates added"
+global_connect
+
+# The enable and scan enable nets now reach many more gates
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# =============================================================================
 # Clock trees
 # =============================================================================
 # Both clocks and every gated net come from the SDC. No non-default rules:
@@ -46,7 +151,8 @@ puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
 clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    {*}$::env(CTS_ARGS)
 
 # Root buffers at the clock pins: the SDC's buf_2 driver takes 0.8 ns and
 # 1.1 ns of slew to reach the tree's roots on its own

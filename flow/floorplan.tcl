@@ -11,6 +11,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_verilog $::env(IN_DB)
 link_design $::env(DESIGN_NAME)
+keep_out_cells
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

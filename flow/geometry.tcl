@@ -65,3 +65,40 @@ proc placement_density {block box} {
     }
     return [expr {$cell_area / $row_area}]
 }
+
+# Position along a Hilbert curve over an n x n grid
+proc hilbert_index {n x y} {
+    set d 0
+    for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+        set rx [expr {($x & $s) > 0}]
+        set ry [expr {($y & $s) > 0}]
+        set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$n - 1 - $x}]
+                set y [expr {$n - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $d
+}
+
+# Curve order over the core, as two squares side by side: the west curve
+# ends at its south-east corner, where the east one starts
+proc curve_order {block insts} {
+    lassign [to_microns $block [$block getCoreArea]] x0 y0 x1 y1
+    set side [expr {max($y1 - $y0, ($x1 - $x0) / 2.0)}]
+    set n 1024
+    set keyed {}
+    foreach inst $insts {
+        lassign [to_microns $block [$inst getBBox]] ix0 iy0 ix1 iy1
+        set x [expr {($ix0 + $ix1) / 2 - $x0}]
+        set y [expr {($iy0 + $iy1) / 2 - $y0}]
+        set square [expr {$x >= $side}]
+        set gx [expr {min($n - 1, int(($x - $square * $side) / $side * $n))}]
+        set gy [expr {min($n - 1, int($y / $side * $n))}]
+        lappend keyed [list [expr {$square * $n * $n + [hilbert_index $n $gx $gy]}] $inst]
+    }
+    return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}

@@ -17,7 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Scan flops and ties
 # =============================================================================
 # Flops become scan flops now so that placement and repair see their size
-# and timing; the chains are stitched after the clock tree
+# and timing, and the chains are stitched once they are placed
 scan_replace
 
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
@@ -108,6 +108,11 @@ global_placement \
     -density $::env(PLACE_DENSITY) \
     -pad_left 1 \
     -pad_right 1
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+source flow/scan_chains.tcl
 
 # =============================================================================
 # Reports

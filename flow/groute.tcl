@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# groute.tcl  Global route, antenna repair and routed timing
+# groute.tcl  Global route and routed timing
 # -----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -26,41 +26,21 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
 file mkdir [file dirname $::env(OUT_DB)]/reports
 set congestion [file dirname $::env(OUT_DB)]/reports/congestion_groute.rpt
 global_route \
-    -congestion_iterations 50 \
+    -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $congestion \
     -allow_congestion \
     -verbose
-
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-    puts [format "groute: routed, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
-
-# =============================================================================
-# Antennas
-# =============================================================================
-# The SRAM views carry gate areas, so nets into the macros are judged too
-repair_antennas sky130_fd_sc_hd__diode_2 \
-    -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-check_antennas
 
 # =============================================================================
 # Reports
 # =============================================================================
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-    puts [format "groute: after antennas, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+    puts [format "groute: routed, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
-
-# Diodes join the supply nets
-global_connect
 
 write_stage

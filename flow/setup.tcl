@@ -19,6 +19,12 @@ foreach corner $::env(CORNERS) {
 # Stage databases
 proc read_stage {} {
     read_db $::env(IN_DB)
+    keep_out_cells
+}
+
+# Probe cells reach met5, and the low-power cells need other supplies
+proc keep_out_cells {} {
+    set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 }
 
 proc write_stage {} {

@@ -307,8 +307,7 @@ if {$density > $::env(MIDDLE_DENSITY_MAX)} { fail $message } else { pass $messag
 # =============================================================================
 # Scan
 # =============================================================================
-# Every flop must have a scan twin by placement; chains are judged once they
-# are stitched
+# Every flop has a scan twin and lies on one of nine chains
 set plain 0
 set scan 0
 foreach inst [$block getInsts] {
@@ -329,20 +328,115 @@ if {$plain == 0} {
 } else {
     fail "scan: $plain flops without scan"
 }
-set stitched 0
+# Chains by connection: each SCD pin is traced back across buffers to the
+# flop or scan input that drives it, and the chains are read from there
+proc scan_driver {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[$driver findITerm SCD] ne "NULL"} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || ![string match *buf* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            foreach pin {CLK A} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL"} {
+                    set next [$input getNet]
+                    break
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set successors [dict create]
+foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL"} continue
+    dict lappend successors [scan_driver [$scd getNet]] $inst
+}
+
+set on_chain [dict create]
+set core_lengths {}
 foreach index {0 1 2 3 4 5 6 7 8} {
-    set net [[$block findBTerm scan_in\[$index\]] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
-        incr stitched
+    set flops {}
+    set clocks [dict create]
+    set end ""
+    set current "scan_in\[$index\]"
+    while {$end eq ""} {
+        set next [expr {[dict exists $successors $current] ? [dict get $successors $current] : {}}]
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} {
+            set end "a fork of [llength $next] chains after $current"
+            break
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $on_chain [$inst getName]]} {
+            set end "a loop at [$inst getName]"
+            break
+        }
+        dict set on_chain [$inst getName] $index
+        lappend flops $inst
+        dict set clocks [clock_port $inst] 1
+        set current [$inst getName]
+    }
+    set out_driver [scan_driver [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    set expected [expr {$index < 8 ? "core_clk" : "ring_clk"}]
+    if {$end ne ""} {
+        fail "scan: chain $index stops at $end"
+    } elseif {![llength $flops] || $out_driver ne [[lindex $flops end] getName]} {
+        fail "scan: chain $index does not end on scan_out\[$index\]"
+    } elseif {[dict keys $clocks] ne [list $expected]} {
+        fail "scan: chain $index is clocked by [dict keys $clocks], not $expected alone"
+    } elseif {[string match */stage1_q* [[lindex $flops end] getName]]} {
+        fail "scan: chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
+    } else {
+        pass "scan: chain $index, [llength $flops] flops on $expected"
+    }
+    if {$index < 8} {
+        lappend core_lengths [llength $flops]
     }
 }
-if {$stitched == 0} {
-    puts "note  scan: chains not stitched yet"
-} elseif {$stitched != 9} {
-    fail "scan: $stitched of 9 scan inputs drive a chain"
+if {[dict size $on_chain] != $scan} {
+    fail "scan: [dict size $on_chain] of $scan scan flops are on a chain"
 } else {
-    pass "scan: 9 chains stitched"
+    pass "scan: every scan flop is on a chain"
 }
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+set message "scan: core chain lengths differ by $spread (at most 1)"
+if {$spread > 1} { fail $message } else { pass $message }
 
 # =============================================================================
 # Verdict

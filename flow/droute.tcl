@@ -1,0 +1,51 @@
+# -----------------------------------------------------------------------------
+# droute.tcl  Detailed route and antenna repair
+# -----------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_stage
+set ::clock_tree_built 1
+read_sdc flow/flow.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+
+if {![grt::have_routes]} {
+    error "droute: no global route in $::env(IN_DB)"
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+set reports [file dirname $::env(OUT_DB)]/reports
+file mkdir $reports
+set route_args [list \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -output_drc $reports/droute_drc.rpt \
+    -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes on the nets that still break the ratio, then a repair route
+for {set round 1} {$round <= $::env(DROUTE_ANTENNA_ROUNDS)} {incr round} {
+    if {![check_antennas]} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/droute_antennas.rpt
+
+# =============================================================================
+# Reports
+# =============================================================================
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    puts [format "droute: routed, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+report_design_area
+
+write_stage
