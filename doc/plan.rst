@@ -330,11 +330,11 @@ func   0          0            both clocks asynchronous
 shift  1          1            both clocks at 20 MHz, clock gates open
 =====  =========  ===========  ============================================
 
-Full scan uses eight core_clk chains on scan_in[7:0] and one ring_clk chain on scan_in[8]. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on scan_enable.
+Full scan uses eight core_clk chains on scan_in[7:0] and one ring_clk chain on scan_in[8]. The core chains are of equal length and are stitched in placement order, so each covers one region of the core. No chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on scan_enable. The layout splits each gate into copies that each drive one compact group of at most 24 registers, so that no gated net needs a tree below its gate.
 
 9 Floorplan
 ===========
 
-Utilization is the synthesized standard-cell area over the core area less the macro footprints. The core is about 2:1 with its long side north, at 45% by this measure. The macros form two rows with their port-0 pins facing a middle channel that holds the lanes, solver, sequencer and memory interface registers. The upper row, below a north band for the port registers and output FIFOs, holds u_smp_e0, u_smp_o0 and u_smp_e1 with port 0 facing south. The lower row, on the south edge, holds u_pilot, u_dec0, u_dec1 and u_smp_o1 with port 0 facing north. A macro stands 10 um off any core edge that its port-1 pins face.
+Utilization is the synthesized standard-cell area over the core area less the macro footprints. Every flop is counted at the area of its scan twin, because scan flops replace the plain ones before placement, so the placed netlist starts at this utilization. The core is about 2:1 with its long side north, at 45% by this measure. The macros form two rows with their port-0 pins facing a middle channel that holds the lanes, solver, sequencer and memory interface registers. The upper row, below a north band for the port registers and output FIFOs, holds u_smp_e0, u_smp_o0 and u_smp_e1 with port 0 facing south. The lower row, on the south edge, holds u_pilot, u_dec0, u_dec1 and u_smp_o1 with port 0 facing north. A macro stands 10 um off any core edge that its port-1 pins face.
 
 The sample, symbol and record pins lie on the north edge in that order from the west, with core_clk and core_rst_n between the samples and the symbols. The east end of the north edge is kept free for the symbol bus of the mirrored stepping. Ring and scan pins lie on the west edge. Signals use met1 to met4, and met5 carries the block's supply straps.

@@ -21,8 +21,6 @@ if {![grt::have_routes]} {
 set reports [file dirname $::env(OUT_DB)]/reports
 file mkdir $reports
 set route_args [list \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITER) \
     -output_drc $reports/droute_drc.rpt \
     -verbose 1]

@@ -33,6 +33,27 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
+# Every flop becomes its scan twin before placement, so the starting area
+# counts the twins that scan_replace picks
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp_1  sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfrtp_1  sky130_fd_sc_hd__sdfrbp_1
+    sky130_fd_sc_hd__dfstp_1  sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxbp_1
+}
+set scan_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
+    if {![dict exists $scan_twins [$master getName]]} {
+        error "floorplan: no scan twin for [$master getName]"
+    }
+    set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    set scan_area [expr {$scan_area + (double([$twin getWidth]) - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set cell_area [expr {$cell_area + $scan_area}]
+puts [format "floorplan: scan twins add %.0f um2, starting area %.0f um2" $scan_area $cell_area]
+
 # Kept in the database for the floorplan check
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
