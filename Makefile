@@ -190,6 +190,9 @@ check-scan: $(FLOW_BUILD)/final.v
 power-sources: $(FLOW_BUILD)/6_pdn.odb
 	IN_DB=$< $(OPENROAD) scripts/power_sources.tcl
 
+layout-image: $(FLOW_BUILD)/final.gds
+	GDS=$< IMAGE=runs/cce_routed.png klayout -zz -r flow/layout_image.py
+
 flow-image: $(FLOW_BUILD)/8_dplace.odb
 	IN_DB=$< BOXES=$(FLOW_BUILD)/8_dplace.boxes $(OPENROAD) flow/image.tcl
 	BOXES=$(FLOW_BUILD)/8_dplace.boxes IMAGE=runs/cce_place.png klayout -zz -r flow/image.py

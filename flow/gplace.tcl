@@ -101,13 +101,15 @@ fence $block output_region \
 # =============================================================================
 # Global placement
 # =============================================================================
+# One site each side for legalization only. Given to the global placer as
+# well, it raised the placer's utilization from 58% to 80% and its target
+# density to 0.80, and global route overflowed by 30,771 against 17,625.
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 global_placement \
     -timing_driven \
-    -density $::env(PLACE_DENSITY) \
-    -pad_left 1 \
-    -pad_right 1
+    -density $::env(PLACE_DENSITY)
 
 # =============================================================================
 # Scan chains

@@ -4,16 +4,21 @@ Flow runs
 1 Design
 --------
 
-The cce block is placed by the project's own OpenROAD stages after an
+The cce block is built by the project's own OpenROAD stages after an
 OpenROAD-flow-scripts synthesis: ``make synth``, ``make floorplan`` (outline,
-SRAM rows, pins, taps and grid), ``make place`` (scan flops and global
-placement) and ``make dplace`` (port buffers, repair, detailed placement and
-the timing reports under build/flow/reports). ``make check-floorplan`` and
-``make check-flow`` hold the placed database to the floorplan targets and
-to the flow gate. ``make cts`` builds the clock trees and repairs setup and
-hold on them, ``make groute`` routes globally and repairs antennas, and
-``make check-clock`` holds the tree to its insertion and skew limits. Each
-stage reruns only when the content of its inputs or settings changes.
+SRAM rows, pins, taps and grid), ``make place`` (scan flops, global
+placement and the scan chains), ``make dplace`` (port buffers, repair,
+detailed placement and the timing reports under build/flow/reports),
+``make cts`` (clock gates split by region, clock trees and repair),
+``make groute``, ``make droute`` (detailed route and antenna repair),
+``make final`` (fill, final database, DEF, netlist and GDS) and
+``make handoff`` (abstract LEF, and Liberty, SPEF and SDC for each corner).
+``make check-floorplan`` and ``make check-flow`` hold the placed database
+to the floorplan and scan targets and to the flow gate, ``make check-clock``
+holds the tree to its insertion and skew limits, and ``make check-scan``
+shifts through every chain of the final netlist. ``make signoff`` runs the
+whole sign-off and these checks. Each stage reruns only when the content
+of its inputs or settings changes.
 
 2 Runs
 ------
@@ -23,10 +28,10 @@ of mode func at ss_100C_1v60 on ideal clocks and placement parasitics.
 Hold is the ff_n40C_1v95 figure before the clock tree and its repair.
 The cts and groute rows are timed on propagated clocks with the flow SDC
 (func with the scan pins free): cts after its repair on placement
-parasitics, groute on global route parasitics before antenna repair (the
-run was stopped in that repair), with hold at the worse corner. Area is
+parasitics, groute on global route parasitics, with hold at the worse
+corner. The rows from "Scan" on come from commits c002cfe and 41ae85c. Area is
 the standard-cell area of the synthesized netlist. Overflow is the global
-router's total; DRC needs the detailed route, which no stage runs yet.
+router's total.
 The synth row gives the core_clk slack of the unplaced netlist.
 
 ==========================  ==========  ========  ========  =========  ========  ===  ============  ===============================
@@ -42,6 +47,16 @@ RTL, clock tree             cts         0.080     0.000     0.049      n/a      
 RTL, global route, stopped  groute      -15.219   -271.127  -0.387     22,410    n/a  650,021       flow_cts_groute.rst
 RTL, generic ABC pass       synth       3.690     n/a       n/a        n/a       n/a  560,541       synth_mapping.rst
 RTL, generic ABC pass       dplace      0.130     0.000     -1.280     n/a       n/a  560,176       flow_generic_abc.rst
+Scan, first tree            cts         -1.535    -29.478   0.036      n/a       n/a  560,176       flow_scan_clock.rst
+Scan, adjustment 0.45/0.35  groute      -13.931   -1050.1   -0.946     62,528    n/a  560,176       flow_route_congestion.rst
+Scan, gates split           cts         -0.774    -3.665    0.047      n/a       n/a  560,176       flow_scan_clock.rst
+Scan, adjustment 0.20       groute      -16.779   -2145.2   -0.302     75,892    n/a  560,176       flow_route_congestion.rst
+Scan, routability, flow SDC dplace      -0.40     -156.86   n/a        n/a       n/a  560,176       flow_route_congestion.rst
+Scan-sized core             dplace      -0.243    -0.986    -1.323     n/a       n/a  560,176       flow_route_congestion.rst
+Scan-sized core             cts         -0.248    -1.920    0.050      n/a       n/a  560,176       flow_route_congestion.rst
+Scan-sized core             groute      -7.911    -2147.7   -0.246     30,771    n/a  560,176       flow_route_congestion.rst
+No placer padding           cts         0.043     0.000     0.049      n/a       n/a  560,176       flow_route_congestion.rst
+No placer padding           groute      -5.606    -1277.8   -0.338     17,625    n/a  560,176       flow_route_congestion.rst
 ==========================  ==========  ========  ========  =========  ========  ===  ============  ===============================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
