@@ -29,35 +29,41 @@ Hold is the ff_n40C_1v95 figure before the clock tree and its repair.
 The cts and groute rows are timed on propagated clocks with the flow SDC
 (func with the scan pins free): cts after its repair on placement
 parasitics, groute on global route parasitics, with hold at the worse
-corner. The rows from "Scan" on come from commits c002cfe and 41ae85c. Area is
+corner. The droute row is timed on its global route guides, and the
+sign-off row is the command's, on extracted parasitics. DRC is the
+router's marker count on the droute row and the kit deck's on the
+sign-off row. The rows from "Scan" on come from commits c002cfe, 41ae85c
+and 0f06a56. Area is
 the standard-cell area of the synthesized netlist. Overflow is the global
 router's total.
 The synth row gives the core_clk slack of the unplaced netlist.
 
-==========================  ==========  ========  ========  =========  ========  ===  ============  ===============================
-Run                         Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)    Record
-==========================  ==========  ========  ========  =========  ========  ===  ============  ===============================
-Placeholder netlist         dplace      0.076     0.000     -1.304     n/a       n/a  246,669       flow_gate_supplies.rst
-Placeholder netlist         floorplan   n/a       n/a       n/a        n/a       n/a  246,669       flow_macro_grid.rst
-Damaged database            check       n/a       n/a       n/a        n/a       n/a  n/a           check_floorplan_bad.rst
-RTL, first snapshot         dplace      0.090     0.000     -1.338     n/a       n/a  649,824       flow_first_rtl.rst
-RTL, symbol port fence      dplace      0.265     0.000     -1.310     n/a       n/a  650,021       flow_symbol_flops.rst
-RTL, repair margins         dplace      0.326     0.000     -1.310     n/a       n/a  650,021       flow_symbol_flops.rst
-RTL, clock tree             cts         0.080     0.000     0.049      n/a       n/a  650,021       flow_cts_groute.rst
-RTL, global route, stopped  groute      -15.219   -271.127  -0.387     22,410    n/a  650,021       flow_cts_groute.rst
-RTL, generic ABC pass       synth       3.690     n/a       n/a        n/a       n/a  560,541       synth_mapping.rst
-RTL, generic ABC pass       dplace      0.130     0.000     -1.280     n/a       n/a  560,176       flow_generic_abc.rst
-Scan, first tree            cts         -1.535    -29.478   0.036      n/a       n/a  560,176       flow_scan_clock.rst
-Scan, adjustment 0.45/0.35  groute      -13.931   -1050.1   -0.946     62,528    n/a  560,176       flow_route_congestion.rst
-Scan, gates split           cts         -0.774    -3.665    0.047      n/a       n/a  560,176       flow_scan_clock.rst
-Scan, adjustment 0.20       groute      -16.779   -2145.2   -0.302     75,892    n/a  560,176       flow_route_congestion.rst
-Scan, routability, flow SDC dplace      -0.40     -156.86   n/a        n/a       n/a  560,176       flow_route_congestion.rst
-Scan-sized core             dplace      -0.243    -0.986    -1.323     n/a       n/a  560,176       flow_route_congestion.rst
-Scan-sized core             cts         -0.248    -1.920    0.050      n/a       n/a  560,176       flow_route_congestion.rst
-Scan-sized core             groute      -7.911    -2147.7   -0.246     30,771    n/a  560,176       flow_route_congestion.rst
-No placer padding           cts         0.043     0.000     0.049      n/a       n/a  560,176       flow_route_congestion.rst
-No placer padding           groute      -5.606    -1277.8   -0.338     17,625    n/a  560,176       flow_route_congestion.rst
-==========================  ==========  ========  ========  =========  ========  ===  ============  ===============================
+===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
+Run                          Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
+===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
+Placeholder netlist          dplace     0.076     0.000     -1.304     n/a       n/a      246,669     flow_gate_supplies.rst
+Placeholder netlist          floorplan  n/a       n/a       n/a        n/a       n/a      246,669     flow_macro_grid.rst
+Damaged database             check      n/a       n/a       n/a        n/a       n/a      n/a         check_floorplan_bad.rst
+RTL, first snapshot          dplace     0.090     0.000     -1.338     n/a       n/a      649,824     flow_first_rtl.rst
+RTL, symbol port fence       dplace     0.265     0.000     -1.310     n/a       n/a      650,021     flow_symbol_flops.rst
+RTL, repair margins          dplace     0.326     0.000     -1.310     n/a       n/a      650,021     flow_symbol_flops.rst
+RTL, clock tree              cts        0.080     0.000     0.049      n/a       n/a      650,021     flow_cts_groute.rst
+RTL, global route, stopped   groute     -15.219   -271.127  -0.387     22,410    n/a      650,021     flow_cts_groute.rst
+RTL, generic ABC pass        synth      3.690     n/a       n/a        n/a       n/a      560,541     synth_mapping.rst
+RTL, generic ABC pass        dplace     0.130     0.000     -1.280     n/a       n/a      560,176     flow_generic_abc.rst
+Scan, first tree             cts        -1.535    -29.478   0.036      n/a       n/a      560,176     flow_scan_clock.rst
+Scan, adjustment 0.45/0.35   groute     -13.931   -1050.1   -0.946     62,528    n/a      560,176     flow_route_congestion.rst
+Scan, gates split            cts        -0.774    -3.665    0.047      n/a       n/a      560,176     flow_scan_clock.rst
+Scan, adjustment 0.20        groute     -16.779   -2145.2   -0.302     75,892    n/a      560,176     flow_route_congestion.rst
+Scan, routability, flow SDC  dplace     -0.40     -156.86   n/a        n/a       n/a      560,176     flow_route_congestion.rst
+Scan-sized core              dplace     -0.243    -0.986    -1.323     n/a       n/a      560,176     flow_route_congestion.rst
+Scan-sized core              cts        -0.248    -1.920    0.050      n/a       n/a      560,176     flow_route_congestion.rst
+Scan-sized core              groute     -7.911    -2147.7   -0.246     30,771    n/a      560,176     flow_route_congestion.rst
+Scan-sized core              droute     -7.911    -2147.7   -0.246     n/a       173,212  560,176     flow_first_signoff.rst
+Scan-sized core              sign-off   -10.773   n/a       -0.404     n/a       52,990   560,176     flow_first_signoff.rst
+No placer padding            cts        0.043     0.000     0.049      n/a       n/a      560,176     flow_route_congestion.rst
+No placer padding            groute     -5.606    -1277.8   -0.338     17,625    n/a      560,176     flow_route_congestion.rst
+===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
 with arithmetic in place of the units. It served the flow before the RTL
@@ -66,6 +72,9 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_place.png shows the detailed placement: the SRAM rows, the north band,
+cce_routed.png shows the routed metal of the first sign-off run, met1 in
+blue, met2 in pink, met3 in green and met4 in amber, with the wires laid
+over the SRAMs in the middle of both rows. cce_place.png shows the
+detailed placement: the SRAM rows, the north band,
 the upper and lower channels and the middle channel, with the cells of
 each unit in their own colour.
