@@ -63,6 +63,7 @@ Scan-sized core              droute     -7.911    -2147.7   -0.246     n/a      
 Scan-sized core              sign-off   -10.773   n/a       -0.404     n/a       52,990   560,176     flow_first_signoff.rst
 No placer padding            cts        0.043     0.000     0.049      n/a       n/a      560,176     flow_route_congestion.rst
 No placer padding            groute     -5.606    -1277.8   -0.338     17,625    n/a      560,176     flow_route_congestion.rst
+No placer padding            droute     n/a       n/a       n/a        n/a       123,830  560,176     flow_route_congestion.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers

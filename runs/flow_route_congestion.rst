@@ -93,7 +93,9 @@ still at the same place in the middle channel, led by u_corr_lane1's nets.
 ------
 
 Run 4, the committed setting, still overflows by 17,625 and is not
-routable as it stands. Run 3's detailed route was started only to take the whole sign-off run on a GDS
+routable as it stands. Its detailed route, cut at three iterations as in
+flow_first_signoff.rst, ended with 123,830 router markers against run 3's
+173,212 (170,194, 137,958 and 123,830 after each iteration). Run 3's detailed route was started only to take the whole sign-off run on a GDS
 of the full design (flow_first_signoff.rst). The fixes to try next are the
 wiring of the correlator-to-solver interface and of the weight broadcast
 in the RTL, a spread of the correlator and solver cells by a density
