@@ -76,14 +76,14 @@ SRAM of the specification, so both are estimates.
 
 The project's own checks on the same layout gave the following results.
 
-==================================  ===================================================
-Check                               Result
-==================================  ===================================================
-make check-scan (final.v)           pass, 9 chains (8 x 1,054 and 164 flops), 78 s
-make check-reset                    pass, 522 checks, no unknown control output
-make check-floorplan (7_gplace)     pass, utilization 44.9%, 9 chains traced
-make check-clock (final, slow SPEF) fail, insertion 5.265 ns and skew 1.488 ns
-==================================  ===================================================
+=====================================  ===================================================
+Check                                  Result
+=====================================  ===================================================
+make check-scan (final.v)              pass, 9 chains (8 x 1,054 and 164 flops), 78 s
+make check-reset                       pass, 522 checks, no unknown control output
+make check-floorplan (7_gplace)        pass, utilization 44.9%, 9 chains traced
+make check-clock (final, slow SPEF)    fail, insertion 5.265 ns and skew 1.488 ns
+=====================================  ===================================================
 
 3 Diagnosis
 -----------
@@ -102,3 +102,32 @@ which took the overflow to 17,625 (run 4), but that layout was not routed.
 The next runs must reach a global route without overflow before another
 detailed route, and the gate groups must shrink or get a leaf buffer to
 meet the 150 ps clock slew.
+
+4 Second run
+------------
+
+Run 4 of flow_route_congestion.rst (placement of commit 0f06a56, global
+route overflow 17,625) was routed the same way and taken through
+``make final``'s stage scripts and a second whole sign-off run, without
+``--record``. Its verdict was SIGNOFF FAIL: 22 checks passed, routing,
+antenna, drc, lvs, slack, clocks and electrical failed under their pending
+rows, and record failed because its figures differ from runs/signoff.csv,
+which holds the first run. The main changes against the first run are
+listed below.
+
+===================  ==========  ==========
+Figure               First run   Second run
+===================  ==========  ==========
+Setup WNS, ss        -10.773 ns  -6.809 ns
+Hold WNS             -0.404 ns   -0.691 ns
+Router markers       37,315      37,157
+DRC markers          52,990      37,448
+Clock pin slew, tt   1,222 ps    1,176 ps
+Clock skew (check)   1.422 ns    2.008 ns
+Shift setup, ss      +0.033 ns   -0.856 ns
+Power                134.6 mW    136.2 mW
+IR drop              0.52%       0.52%
+===================  ==========  ==========
+
+The pending list keeps the first run's figures, which runs/signoff.csv
+records. The project's own checks were not repeated on the second layout.
