@@ -71,8 +71,8 @@ $(FLOW_BUILD)/$(3): $(FLOW_STAMPS)/$(1).md5
 	@test -f $$@
 endef
 
-$(eval $(call stage,floorplan,$(FLOW_BUILD)/1_synth.v,2_floorplan.odb,$(SRAM_VIEWS) $(FLOW_SDC),$(CORE_UTIL_TARGET) $(CORE_ASPECT) $(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN)))
-$(eval $(call stage,macros,$(FLOW_BUILD)/2_floorplan.odb,3_macros.odb,,$(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN) $(MACRO_HALO)))
+$(eval $(call stage,floorplan,$(FLOW_BUILD)/1_synth.v,2_floorplan.odb,$(SRAM_VIEWS) $(FLOW_SDC),$(CORE_UTIL_TARGET) $(CORE_ASPECT) $(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN) $(NORTH_BAND) $(MIDDLE_CHANNEL_MIN)))
+$(eval $(call stage,macros,$(FLOW_BUILD)/2_floorplan.odb,3_macros.odb,,$(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN) $(MACRO_HALO) $(NORTH_BAND) $(MOUTH_DEPTH)))
 $(eval $(call stage,pins,$(FLOW_BUILD)/3_macros.odb,4_pins.odb,,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stage,tapcells,$(FLOW_BUILD)/4_pins.odb,5_tapcells.odb,,$(MACRO_HALO)))
 $(eval $(call stage,pdn,$(FLOW_BUILD)/5_tapcells.odb,6_pdn.odb,,))
@@ -82,7 +82,7 @@ floorplan: $(FLOW_BUILD)/6_pdn.odb
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN)))
+$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(WEST_END_WIDTH) $(WEST_END_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN)))
 $(eval $(call stage,dplace,$(FLOW_BUILD)/7_gplace.odb,8_dplace.odb,$(FLOW_SDC),$(SETUP_SLACK_MARGIN)))
 
 # report MODE
@@ -105,7 +105,7 @@ dplace: $(FLOW_BUILD)/reports/timing_func.rpt $(FLOW_BUILD)/reports/timing_shift
 # Clock tree and global route
 # -----------------------------------------------------------------------------
 $(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC),$(GATE_CELL) $(GATE_SINKS_MAX) $(GATE_SPAN_MAX) $(CTS_ARGS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)))
-$(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC),$(GRT_LAYER_ADJUST) $(GRT_ITERATIONS)))
+$(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC),$(GRT_LAYER_ADJUST) $(GRT_ITERATIONS) $(ANTENNA_MARGIN)))
 
 cts: $(FLOW_BUILD)/9_cts.odb
 
@@ -114,7 +114,7 @@ groute: $(FLOW_BUILD)/10_groute.odb
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-$(eval $(call stage,droute,$(FLOW_BUILD)/10_groute.odb,11_droute.odb,$(FLOW_SDC),$(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(ANTENNA_MARGIN)))
+$(eval $(call stage,droute,$(FLOW_BUILD)/10_groute.odb,11_droute.odb,$(FLOW_SDC),$(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(ROUTE_CORES)))
 
 droute: $(FLOW_BUILD)/11_droute.odb
 

@@ -60,10 +60,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 6400
 # -----------------------------------------------------------------------------
 # Floorplan and placement
 # -----------------------------------------------------------------------------
+# At 1.8 rather than 2.0 the same area gives the middle channel 62 um more
+# height, taken from the vertical channels, which hold little logic
 export CORE_UTIL_TARGET   = 0.45
-export CORE_ASPECT        = 2.0
+export CORE_ASPECT        = 1.8
 export DIE_MARGIN         = 10
-export NORTH_BAND         = 70
+export NORTH_BAND         = 90
 export MIDDLE_CHANNEL_MIN = 150
 export MACRO_EDGE_GAP     = 10
 export MACRO_CHANNEL_MIN  = 60
@@ -72,7 +74,9 @@ export MOUTH_DEPTH        = 20
 export EAST_PIN_RESERVE   = 300
 export SYMBOL_FLOP_SPAN   = 150
 export MIDDLE_DENSITY_MAX = 0.65
-export PLACE_DENSITY      = 0.55
+export PLACE_DENSITY      = 0.65
+export WEST_END_WIDTH     = 300
+export WEST_END_DENSITY   = 0.45
 export MIN_ROUTING_LAYER  = met1
 export MAX_ROUTING_LAYER  = met4
 
@@ -109,4 +113,7 @@ export ANTENNA_MARGIN     = 30
 # -----------------------------------------------------------------------------
 export DROUTE_END_ITER       = 64
 export DROUTE_ANTENNA_ROUNDS = 3
-export NUM_CORES          = 8
+# Pinned, so that a rebuild repeats the layout of the same thread count.
+# The detailed router gets the whole machine.
+export NUM_CORES          = 7
+export ROUTE_CORES        = 14

@@ -141,7 +141,7 @@ global_connect
 # The enable and scan enable nets now reach many more gates
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+detailed_placement -max_displacement {1000 250}
 
 # =============================================================================
 # Clock trees
@@ -294,11 +294,11 @@ foreach corner $::env(CORNERS) {
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 
-detailed_placement
+detailed_placement -max_displacement {1000 250}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-detailed_placement
+detailed_placement -max_displacement {1000 250}
 check_placement -verbose
 
 # =============================================================================

@@ -22,10 +22,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # =============================================================================
 # Legalization and setup repair
 # =============================================================================
-detailed_placement
+# With the default search of 500 sites and 100 rows, one repair buffer of
+# the sequencer found no site (DPL-0036)
+detailed_placement -max_displacement {1000 250}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-detailed_placement
+detailed_placement -max_displacement {1000 250}
 check_placement -verbose
 
 # =============================================================================

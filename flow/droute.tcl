@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/setup.tcl
+set_thread_count $::env(ROUTE_CORES)
 read_stage
 set ::clock_tree_built 1
 read_sdc flow/flow.sdc

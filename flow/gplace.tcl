@@ -99,6 +99,19 @@ fence $block output_region \
     {u_out_format}
 
 # =============================================================================
+# West end
+# =============================================================================
+# The ring, its crossings and the west end of the solver packed the corner
+# beside the ring and scan pins to 66%, and global route overflowed there
+# and over u_pilot. A partial blockage holds the placer below
+# WEST_END_DENSITY there, and is removed before legalization.
+lassign [middle_channel $block] middle_x0 middle_y0 middle_x1 middle_y1
+set west_end [odb::dbBlockage_create $block \
+    [expr {round($middle_x0 * $dbu)}] [expr {round($middle_y0 * $dbu)}] \
+    [expr {round(($middle_x0 + $::env(WEST_END_WIDTH)) * $dbu)}] [expr {round($middle_y1 * $dbu)}]]
+$west_end setMaxDensity [expr {100.0 * $::env(WEST_END_DENSITY)}]
+
+# =============================================================================
 # Global placement
 # =============================================================================
 # One site each side for legalization only. Given to the global placer as
@@ -110,6 +123,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement \
     -timing_driven \
     -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $west_end
 
 # =============================================================================
 # Scan chains

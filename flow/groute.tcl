@@ -32,6 +32,15 @@ global_route \
     -verbose
 
 # =============================================================================
+# Antennas
+# =============================================================================
+# Diodes go in now, while the legalizer can still move neighbours, so that
+# the detailed router starts from nets that already meet the ratio
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+global_connect
+check_placement -verbose
+
+# =============================================================================
 # Reports
 # =============================================================================
 estimate_parasitics -global_routing

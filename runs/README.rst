@@ -58,6 +58,9 @@ Scan, adjustment 0.20        groute     -16.779   -2145.2   -0.302     75,892   
 Scan, routability, flow SDC  dplace     -0.40     -156.86   n/a        n/a       n/a      560,176     flow_route_congestion.rst
 Scan-sized core              dplace     -0.243    -0.986    -1.323     n/a       n/a      560,176     flow_route_congestion.rst
 Scan-sized core              cts        -0.248    -1.920    0.050      n/a       n/a      560,176     flow_route_congestion.rst
+Core 1.8:1, density 0.58     groute     n/a       n/a       n/a        14,140    n/a      560,176     flow_route_congestion.rst
+Core 1.8:1, density 0.65     groute     n/a       n/a       n/a        3,552     n/a      560,176     flow_route_congestion.rst
+Band 90 um, west blockage    groute     -3.801    -446.95   -0.165     178       n/a      560,176     flow_route_congestion.rst
 Scan-sized core              groute     -7.911    -2147.7   -0.246     30,771    n/a      560,176     flow_route_congestion.rst
 Scan-sized core              droute     -7.911    -2147.7   -0.246     n/a       173,212  560,176     flow_first_signoff.rst
 Scan-sized core              sign-off   -10.773   n/a       -0.404     n/a       52,990   560,176     flow_first_signoff.rst

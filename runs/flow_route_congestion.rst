@@ -102,3 +102,74 @@ in the RTL, a spread of the correlator and solver cells by a density
 region or soft blockage (instance padding is not read by the global
 placer), and the cell count of the equalizer lanes, which are three
 times their estimate.
+
+4 Core at 1.8:1
+---------------
+
+The diagnosis and the fence runs that came next are in
+flow_placement_fences.rst. Their placer fences were dropped, and the
+runs below keep the 1.8:1 core at 45%, which raises the middle channel
+from 322 to 384 um. Each ran the committed stages from global placement
+on. A repair of slew, setup and hold on the global route's parasitics
+was tried in the global route stage of x1 and x2. Its repair_design had
+not finished its first pass after 55 minutes on either, so the repair was
+taken out of the stage again, and each figure below is the router's.
+
+=====  ==========================================  ==========  ============  ===============  ==========================
+Run    Change                                      Overflow    Placer HPWL   Middle channel   Tree stage, ss setup and
+                                                               (m)           density          ff hold WNS (ns)
+=====  ==========================================  ==========  ============  ===============  ==========================
+x1     1.8:1, placer density 0.58 (its own         14,140      2.41          53.8%            +0.064, +0.046
+       uniform minimum)
+x2     as x1, placer density 0.65                  3,552       2.08          58.4%            -0.112, +0.048
+x3     as x2, west 300 um of the middle channel    5,920       2.18          55.3%            -0.155, +0.050
+       held to 45% in global placement
+x4     as x3, north band 90 um instead of 70       178         2.23          55.4%            -0.034, +0.048
+=====  ==========================================  ==========  ============  ===============  ==========================
+
+At its uniform minimum the placer still filled the band and the lower
+channels, and overflow stayed at 14,140. At 0.65 the connected cells
+stayed together: of the lanes' and the solver's 79,700 cells, all but
+about 9,200 lay in the middle channel, 6,900 of those in the two upper
+channels that open onto it, and overflow fell to 3,552. Its map
+(tiles of 250 um, as in Section 2) shows two places left:
+
+.. code-block:: text
+
+   capacity > 0, y 250 to 500 um:   x 0 to 250: 501 + 294    (u_ring, u_ring_cdc nets)
+   capacity 0, over u_pilot:        x 0 to 250: 272 + 210 + 186 + 175
+   capacity 0, over u_smp_o0's top: x 1,250 to 1,500: 555 + 168 (u_out_format queues)
+
+The west end of the middle channel, beside the ring and scan pins, held
+the ring, its crossings and the west end of the solver at 66% of its
+area, and the router took the ring's own nets over u_pilot. The output
+formatter's queues, which the legalizer holds in the north band, spilled
+their wires over the top of the centre macro.
+
+The two fixes were tried next, first alone and then together. The
+partial blockage at the west end alone (x3) moved the overflow rather
+than removing it: met2 overflow rose from 1,210 to 4,042. With the band
+also made 90 um high (the upper row then sits 13.8 um lower, on the
+6.9 um step of the macro top edge), x4's router ended at 178:
+
+.. code-block:: text
+
+   met1            329609        185187           56.18%             1 /  1 /  4
+   met2            290373        157571           54.27%             0 /  1 / 30
+   met3            253352        119058           46.99%             1 /  1 / 111
+   met4            157266         41954           26.68%             1 /  1 / 33
+   Total          1030600        503770           48.88%             3 /  4 / 178
+
+x4's setting is the committed one. Its global route stage then stopped
+in antenna repair, whose own reroute refuses any overflow:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The repair now runs with ``-allow_congestion``. Rerun so, the stage
+ended after five rounds with 7,015 diodes and 532 jumpers, and with
+setup WNS -3.801 ns (TNS -447.0 ns) at ss and hold WNS -0.165 ns at ff on
+global route parasitics. The 178 left are not yet zero, and x4 has not
+been detail-routed: its detailed route, and the timing repair that the
+routed setup figure calls for, come next.

@@ -108,6 +108,39 @@ Before any gate was split, the same repair ended at a slow setup WNS of
 -1.535 ns, of which 1.13 ns was the skew between the sequencer's st_ad
 register and the correlator's s1_t register.
 
+Three more settings of the tree builder were tried later on the same
+database, each with e5's split gates. The tree builder treats the clock
+gates as macro sinks and, left to itself, clusters them in fours with a
+diameter of up to 1,366 um:
+
+.. code-block:: text
+
+   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 1366.2 um.
+   [INFO CTS-0016]     Fanout distribution for the current clock = 2:1, 4:332, ...
+   [INFO CTS-0101]  Average sink wire length 2115.68 um
+
+Tighter gate clusters were set with ``-macro_clustering_size`` and
+``-macro_clustering_max_diameter``. The results are listed below.
+
+=====  ==========================================  ==============  =========  ============================================
+Run    Change                                      Insertion (ns)  Skew (ns)  Finding
+=====  ==========================================  ==============  =========  ============================================
+c1     e5, gate clusters of 8 in 80 um             4.155           0.976      226 leaf buffers, depth 5 to 6, no gain
+c2     e5, gate clusters of 24 in 150 um           n/a             n/a        crash in SinkClustering::findBestMatching
+                                                                              on ring_clk, which has 12 gate sinks;
+                                                                              as two calls, core_clk first, the
+                                                                              second stops on CTS-0065
+c4     e5, gate clusters of 12 in 150 um           4.191           0.995      130 leaf buffers, no gain
+c5     ring_clk tree first, then core_clk with     n/a             n/a        second call stops on CTS-0065 (LUT
+       c2's clusters                                                          normalization)
+c6     gates split at 16 sinks in 80 um            4.194           0.854      1,681 gates, deeper tree
+=====  ==========================================  ==============  =========  ============================================
+
+A clock path of e5 at ss shows where the time goes: the input and root
+buffer take 0.43 ns, five clkbuf_16 levels 0.38 to 0.56 ns each, the
+leaf buffer 0.43 ns and the sdlclkp_4 gate 0.52 ns. None of the
+clustering settings removed a level, so e5 stays.
+
 3 Open
 ------
 
