@@ -25,7 +25,7 @@ FLOW_SDC    = flow/flow.sdc constraints/func.sdc
 
 export PROJECT_ROOT FLOW_BUILD VIEWS_DIR
 
-.PHONY: synth floorplan place dplace cts groute droute final handoff signoff check-floorplan check-flow check-clock check-scan power-sources flow-image clean-flow FORCE
+.PHONY: synth floorplan place dplace cts groute droute eco final handoff signoff check-floorplan check-flow check-clock check-scan power-sources flow-image clean-flow FORCE
 
 # Content stamps: a stage reruns only when the hash of its inputs and
 # settings changes, whatever the files' dates
@@ -119,9 +119,31 @@ $(eval $(call stage,droute,$(FLOW_BUILD)/10_groute.odb,11_droute.odb,$(FLOW_SDC)
 droute: $(FLOW_BUILD)/11_droute.odb
 
 # -----------------------------------------------------------------------------
+# Extraction and timing ECO
+# -----------------------------------------------------------------------------
+# extract CORNER: the routed wires' parasitics, one corner a session
+define extract
+$(eval $(call stamp,extract_$(1),$(FLOW_BUILD)/11_droute.odb flow/extract.tcl flow/setup.tcl,$(1)))
+$(FLOW_BUILD)/11_droute_$(1).spef: $(FLOW_STAMPS)/extract_$(1).md5
+	@mkdir -p $(FLOW_LOGS)
+	IN_DB=$(FLOW_BUILD)/11_droute.odb CORNERS=$(1) OUT_SPEF=$$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/11_extract_$(1).log >/dev/null
+	@test -f $$@
+endef
+
+$(eval $(call extract,slow))
+$(eval $(call extract,fast))
+
+export SPEF_SLOW = $(FLOW_BUILD)/11_droute_slow.spef
+export SPEF_FAST = $(FLOW_BUILD)/11_droute_fast.spef
+
+$(eval $(call stage,eco,$(FLOW_BUILD)/11_droute.odb,12_eco.odb,$(FLOW_SDC) $(SPEF_SLOW) $(SPEF_FAST),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(ROUTE_CORES)))
+
+eco: $(FLOW_BUILD)/12_eco.odb
+
+# -----------------------------------------------------------------------------
 # Fill, GDS and hand-off views
 # -----------------------------------------------------------------------------
-$(eval $(call stage,final,$(FLOW_BUILD)/11_droute.odb,final.odb,,))
+$(eval $(call stage,final,$(FLOW_BUILD)/12_eco.odb,final.odb,,))
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 	@test -f $@

@@ -114,6 +114,6 @@ export ANTENNA_MARGIN     = 30
 export DROUTE_END_ITER       = 64
 export DROUTE_ANTENNA_ROUNDS = 3
 # Pinned, so that a rebuild repeats the layout of the same thread count.
-# The detailed router gets the whole machine.
+# The detailed router and the ECO leave four of the machine's 15 cores free.
 export NUM_CORES          = 7
-export ROUTE_CORES        = 14
+export ROUTE_CORES        = 11

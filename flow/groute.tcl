@@ -32,10 +32,48 @@ global_route \
     -verbose
 
 # =============================================================================
+# Timing repair on the global route's parasitics
+# =============================================================================
+# Detours around the busiest tiles give some nets four times the wire that
+# placement estimated (u_eq_lane1/place5833: 0.235 pF placed, 1.068 pF
+# routed, -3.8 ns at ss), so slew, capacitance and setup are repaired again
+# on the routed wires.
+# Each repair is legalized and only the nets that it touched are rerouted.
+proc report_slack {when} {
+    foreach corner $::env(CORNERS) {
+        puts [format "groute: %s, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $when $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+
+proc reroute_changed {report} {
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 250}
+    global_route -end_incremental -congestion_report_file $report -allow_congestion
+}
+
+set reports [file dirname $::env(OUT_DB)]/reports
+estimate_parasitics -global_routing
+report_slack "before repair"
+repair_design -slew_margin 10 -cap_margin 10
+reroute_changed $reports/congestion_groute_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+reroute_changed $reports/congestion_groute_setup.rpt
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+reroute_changed $reports/congestion_groute_hold.rpt
+
+# =============================================================================
 # Antennas
 # =============================================================================
 # Diodes go in now, while the legalizer can still move neighbours, so that
-# the detailed router starts from nets that already meet the ratio
+# the detailed router starts from nets that already meet the ratio. Their
+# load and jumpers come after the timing repair, which does not see them;
+# the ECO after detailed route repairs what they cost.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
 global_connect
 check_placement -verbose
@@ -44,11 +82,8 @@ check_placement -verbose
 # Reports
 # =============================================================================
 estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-    puts [format "groute: routed, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
+report_slack "routed"
+
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 

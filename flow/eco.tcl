@@ -1,0 +1,137 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the detailed route, from its extracted parasitics
+# -----------------------------------------------------------------------------
+# Slew, capacitance, setup and hold are repaired on the parasitics that
+# flow/extract.tcl wrote from the routed wires. Only new and changed cells
+# move; the nets that touch them lose their wires and are routed again, and
+# every other wire stays as it was.
+
+source flow/setup.tcl
+set_thread_count $::env(ROUTE_CORES)
+read_stage
+set ::clock_tree_built 1
+read_sdc flow/flow.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+if {![grt::have_routes]} {
+    error "eco: no global route in $::env(IN_DB)"
+}
+foreach corner $::env(CORNERS) {
+    set spef $::env(SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+        error "eco: no parasitics $spef for corner $corner"
+    }
+    read_spef -corner $corner $spef
+}
+
+proc report_slack {when} {
+    foreach corner $::env(CORNERS) {
+        puts [format "eco: %s, %-4s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $when $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+report_slack "extracted"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Each cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# New and resized cells are legalized; every other cell is held in place
+proc changed_insts {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            continue
+        }
+        lassign [dict get $before $name] master location
+        if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+report_slack "repaired, changed nets estimated"
+set changed [changed_insts $block $before]
+set changed_names [dict create]
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement -max_displacement {1000 250}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set changed [changed_insts $block $before]
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+# The nets of every new, resized or moved cell are routed again
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] cells new or changed, $removed removed, [dict size $nets] nets to route again"
+global_connect
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+
+# =============================================================================
+# Detailed route of the changed nets
+# =============================================================================
+set reports [file dirname $::env(OUT_DB)]/reports
+file mkdir $reports
+set route_args [list \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -output_drc $reports/eco_drc.rpt \
+    -verbose 1]
+detailed_route {*}$route_args
+
+for {set round 1} {$round <= $::env(DROUTE_ANTENNA_ROUNDS)} {incr round} {
+    if {![check_antennas]} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+report_design_area
+write_stage
