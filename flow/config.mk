@@ -87,6 +87,10 @@ export MAX_ROUTING_LAYER  = met4
 export GATE_CELL          = sky130_fd_sc_hd__sdlclkp_4
 export GATE_SINKS_MAX     = 24
 export GATE_SPAN_MAX      = 100
+# One clock buffer under each gate drives its group, so that the register
+# clock pins meet 150 ps of slew at tt; smaller groups with a gate each
+# did too, but their enable and clock nets overflowed global route
+export GATE_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_16
 
 # The tree builder buffers the clock ports only, so that no gated net gets a
 # tree of its own below its gate

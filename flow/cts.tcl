@@ -136,6 +136,21 @@ foreach gate $gates {
     }
 }
 puts "cts: $clones clock gates added"
+
+# A clock buffer under each gate drives its group: the gate alone, at up to
+# 24 registers within 100 um, gives 0.33 ns of slew at tt
+set leaf_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $::env(GATE_BUFFER_CELL) \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name gate_leaf_[incr leaf_buffers] -net_name gate_leaf_net
+}
+puts "cts: $leaf_buffers clock buffers under the gates"
 global_connect
 
 # The enable and scan enable nets now reach many more gates

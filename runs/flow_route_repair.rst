@@ -1,0 +1,116 @@
+Timing Repair at Global Route, and the Timing ECO
+=================================================
+
+1 Starting point
+----------------
+
+Run x4 (flow_route_congestion.rst, section 4) reached a global route
+overflow of 178 on the committed floorplan, with setup at -3.801 ns and
+hold at -0.165 ns on the global route's parasitics. The clock tree stage
+before it had met setup (-0.034 ns at ss, within the 0.05 ns margin) on
+placement parasitics. All runs below start from x4's clock tree database.
+
+2 Diagnosis
+-----------
+
+A probe read x4's global route database with the flow SDC and reported
+the violating endpoints at ss (757 of them, setup and recovery). The
+worst are in u_eq_lane1 and on scan_enable:
+
+.. code-block:: text
+
+   EP -3.801 u_eq_lane1/decision[0]$_SDFF_PN1_/Q -> u_eq_lane1/rebuild_fix_re[16]$_DFF_P_/D
+   EP -2.144 scan_enable -> u_corr_lane0/u_s3_gate/u_cell_region43/SCE
+
+The first path loses its time in one buffer:
+
+.. code-block:: text
+
+   Fanout  Cap    Slew   Delay  Time
+                                          placement parasitics
+     10    0.235  1.018  0.894  5.480 ^  u_eq_lane1/place5833/X (buf_4)
+                                          global route parasitics
+     10    1.068  4.420  2.374  7.576 ^  u_eq_lane1/place5833/X (buf_4)
+
+The same net carries 0.235 pF on the placement estimate and 1.068 pF on
+the global route: detours around the busiest tiles give it about four
+times the estimated wire. The scan_enable tree has a buf_2
+(rebuffer7885) driving 0.416 pF with 3.1 ns of slew. The stage had no
+repair after global route (an earlier repair_design there, on a layout
+that overflowed by 30,771, had not finished in 55 minutes).
+
+3 Repair on the global route
+----------------------------
+
+On x4's database, repair_timing -setup alone took 59 seconds and brought
+setup from -3.801 to -0.035 ns (the rest is the recovery of
+u_ring_cdc/u_idle_sync, driven by scan_mode). repair_design on the
+result took 19 seconds (298 slew, 57 capacitance and 5 fanout
+violations, 251 buffers). The groute stage therefore now runs, after
+global route: repair_design, repair_timing -setup, repair_timing -hold,
+each followed by legalization and an incremental global route of the
+touched nets, and then antenna repair as before.
+
+=====================================  ===========  ===========  ==========  ==========
+Run x6 (committed groute stage)        setup ss     TNS ss       hold ss     hold ff
+=====================================  ===========  ===========  ==========  ==========
+Before repair                          -2.197       -282.087     -0.669      -0.385
+After repair and antenna diodes        -0.724       -44.294      -0.043      -0.146
+=====================================  ===========  ===========  ==========  ==========
+
+The before-repair figures differ from x4's because x4's were taken after
+its antenna diodes. Setup repair ended at +0.023 ns with 7 endpoints
+inside the margin; hold repair fixed 290 endpoints but for 3, and stopped
+with RSZ-0064 at u_smp_e0/rd_data[14]$_DFF_P_/SCD (-0.099 ns). The 5,885
+antenna diodes (3,409, 1,187, 608, 414 and 267 in five rounds, 32 nets
+left) were inserted after the repair and cost 0.7 ns of setup. Overflow
+stayed at 178.
+
+Run x8 put the antenna repair ahead of the timing repair: setup -0.447 ns
+(TNS -13.102) and hold -0.129 ns at ff, against x6's -0.724 and -0.146.
+The committed stage keeps x6's order, since x6 is the layout that was
+detail-routed; the difference is left to the timing ECO.
+
+4 Trials not kept
+-----------------
+
+- Clock gate groups of at most 8 registers within 40 um (run c7, against
+  24 within 100): the clock pins over 150 ps of slew at tt on placement
+  parasitics fell from 3,633 of 8,596 to 2, but the gates went from 978
+  to 2,468 and global route overflowed by 15,811 (usage 57.2% against
+  48.9%). Groups of 12 within 50 um (c8): 1,950 gates, 50 pins over.
+  Insertion and skew at ss on placement parasitics: c7 4.163 and 0.857
+  ns, c8 4.192 and 0.893 ns, both over 3.5 and 0.6.
+- Layer adjustments of 0.45, 0.35, 0.10 and 0.10 (against 0.20, 0.20,
+  0.10, 0.10) on x6's clock tree database: overflow 25,108.
+
+- A clkbuf_16 under each of the 1,045 gates, groups unchanged (run c9,
+  kept): 2 register clock pins over 150 ps at tt on placement parasitics
+  (worst 0.331 ns), insertion 4.254 ns and skew 0.946 ns at ss against
+  x4's 4.200 and 1.125, setup +0.062 ns after the stage's repair. Global
+  route alone on it overflowed by 258 without the SDC; the groute stage,
+  which reads the SDC and so keeps the 1,045 new leaf nets on met3 and
+  met4 as clock nets, overflowed by 942 (run x9). After x9's repair and
+  3,170 + 1,249 + 551 + 283 + 225 antenna diodes: setup -1.075 ns (TNS
+  -9.000) at ss, hold -0.015 ns at ss and +0.022 ns at ff. x9 has not
+  been detail-routed.
+
+The two register pins over 150 ps in c7 and c9 sit on a level-4 net of the
+register tree (clknet_4_1_0_core_clk_regs, 0.32 pF), where the tree
+builder hung a flop beside 16 buffers, one of them 574 um away.
+
+5 Timing ECO
+------------
+
+flow/extract.tcl writes the routed wires' parasitics, one corner a
+session (maximum rules for slow, minimum for fast), and flow/eco.tcl
+reads both, repairs slew, capacitance, setup and hold, legalizes only
+the new and changed cells (every other cell is locked for the
+legalizer), removes the wires of every net that touches them, and routes
+those again (incremental global route, then detailed route and antenna
+rounds). Its mechanics were run up to the detailed route on the routed
+database of the older layout (30,771 overflow, slow SPEF from its
+hand-off for both corners): setup -6.785 -> -2.471 ns and hold -0.469 ->
++0.050 ns at ff on the changed nets' estimates, 2,004 cells new or
+changed, 4,248 nets to route again, and the incremental global route
+ended. The detailed route of an ECO has not yet been run.
