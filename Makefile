@@ -136,7 +136,7 @@ $(eval $(call extract,fast))
 export SPEF_SLOW = $(FLOW_BUILD)/11_droute_slow.spef
 export SPEF_FAST = $(FLOW_BUILD)/11_droute_fast.spef
 
-$(eval $(call stage,eco,$(FLOW_BUILD)/11_droute.odb,12_eco.odb,$(FLOW_SDC) $(SPEF_SLOW) $(SPEF_FAST),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(ROUTE_CORES)))
+$(eval $(call stage,eco,$(FLOW_BUILD)/11_droute.odb,12_eco.odb,$(FLOW_SDC) $(SPEF_SLOW) $(SPEF_FAST),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_DELAY_CELL) $(HOLD_DELAY_SETUP_MIN) $(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(ROUTE_CORES)))
 
 eco: $(FLOW_BUILD)/12_eco.odb
 

@@ -101,6 +101,10 @@ export CTS_ARGS           = -clk_nets {core_clk ring_clk}
 # -----------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.05
+# The ECO's delay cell for hold misses that repair leaves, and the setup
+# slack that its endpoint must keep (the cell takes about 0.8 ns at ss)
+export HOLD_DELAY_CELL      = sky130_fd_sc_hd__dlygate4sd3_1
+export HOLD_DELAY_SETUP_MIN = 2.0
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -48,9 +48,40 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# A legal placement stays as it is; the call readies the legalizer, which
+# insert_buffer needs for a single load pin
+detailed_placement -max_displacement {1000 250}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Hold misses that the repair leaves (RSZ-0064 at global route: scan links
+# such as u_sample_buffer/skid_head[15] to u_eq_lane0/tag_line[58]/SCD,
+# between registers on far apart clock leaves) get a delay cell at the
+# load pin, where setup has at least HOLD_DELAY_SETUP_MIN ns to spare
+set delays 0
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $::env(CORNERS) {
+    # Endpoint names first, since a new cell ends the paths' validity
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        lappend misses [get_full_name [get_property $path endpoint]]
+    }
+    foreach name $misses {
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {$setup < $::env(HOLD_DELAY_SETUP_MIN)} {
+            puts [format "eco: hold miss at %s left, setup slack %.3f ns" $name $setup]
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_DELAY_CELL) \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_delay_[incr delays] -net_name hold_delay_net
+    }
+}
+puts "eco: $delays delay cells for the hold misses left by repair"
 
 # New and resized cells are legalized; every other cell is held in place
 proc changed_insts {block before} {

@@ -114,3 +114,15 @@ hand-off for both corners): setup -6.785 -> -2.471 ns and hold -0.469 ->
 +0.050 ns at ff on the changed nets' estimates, 2,004 cells new or
 changed, 4,248 nets to route again, and the incremental global route
 ended. The detailed route of an ECO has not yet been run.
+
+Hold misses that repair_timing leaves get a delay cell
+(dlygate4sd3_1) at the load pin, where setup has at least 2 ns to spare.
+On x6's global route database with hold repair skipped, the misses were
+all scan links (Q to SCD) between registers on far apart clock leaves,
+worst -0.146 ns at ff (u_sample_buffer/skid_head[15] to
+u_eq_lane0/tag_line[58]); 38 delay cells brought hold to +0.001 ns at ff
+and +0.226 ns at ss, setup unchanged. insert_buffer on a single load pin
+crashed in the legalizer (SIGFPE in Opendp::pointOffMacro) until a
+detailed_placement had run in the session, and the paths of
+find_timing_paths are read out before the first insertion, which ends
+their validity (a segmentation fault otherwise).
