@@ -10,7 +10,10 @@ SRAM rows, pins, taps and grid), ``make place`` (scan flops, global
 placement and the scan chains), ``make dplace`` (port buffers, repair,
 detailed placement and the timing reports under build/flow/reports),
 ``make cts`` (clock gates split by region, clock trees and repair),
-``make groute``, ``make droute`` (detailed route and antenna repair),
+``make groute`` (global route, repair on its parasitics, antenna
+diodes), ``make droute`` (detailed route and antenna repair), ``make eco``
+(extraction of the routed wires, one corner a session, and a timing ECO
+that reroutes only the nets it touches),
 ``make final`` (fill, final database, DEF, netlist and GDS) and
 ``make handoff`` (abstract LEF, and Liberty, SPEF and SDC for each corner).
 ``make check-floorplan`` and ``make check-flow`` hold the placed database
@@ -67,6 +70,11 @@ Scan-sized core              sign-off   -10.773   n/a       -0.404     n/a      
 No placer padding            cts        0.043     0.000     0.049      n/a       n/a      560,176     flow_route_congestion.rst
 No placer padding            groute     -5.606    -1277.8   -0.338     17,625    n/a      560,176     flow_route_congestion.rst
 No placer padding            droute     n/a       n/a       n/a        n/a       123,830  560,176     flow_route_congestion.rst
+Repair at groute (x6)        groute     -0.724    -44.294   -0.146     178       n/a      560,176     flow_route_repair.rst
+Antennas before repair (x8)  groute     -0.447    -13.102   -0.129     178       n/a      560,176     flow_route_repair.rst
+Gates of 8 in 40 um, stopped groute     -14.677   -2065.4   -2.636     15,811    n/a      560,176     flow_route_repair.rst
+Buffer under gates (c9)      cts        0.062     0.000     0.048      n/a       n/a      560,176     flow_route_repair.rst
+Buffer under gates (x9)      groute     -1.075    -9.000    -0.015     942       n/a      560,176     flow_route_repair.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers

@@ -78,7 +78,8 @@ detail-routed; the difference is left to the timing ECO.
   24 within 100): the clock pins over 150 ps of slew at tt on placement
   parasitics fell from 3,633 of 8,596 to 2, but the gates went from 978
   to 2,468 and global route overflowed by 15,811 (usage 57.2% against
-  48.9%). Groups of 12 within 50 um (c8): 1,950 gates, 50 pins over.
+  48.9%); its groute stage (run x7) was stopped after the first slack
+  report, -14.677 ns at ss before repair. Groups of 12 within 50 um (c8): 1,950 gates, 50 pins over.
   Insertion and skew at ss on placement parasitics: c7 4.163 and 0.857
   ns, c8 4.192 and 0.893 ns, both over 3.5 and 0.6.
 - Layer adjustments of 0.45, 0.35, 0.10 and 0.10 (against 0.20, 0.20,
