@@ -83,7 +83,9 @@ export MAX_ROUTING_LAYER  = met4
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# Clock gates are split until each drives one compact group directly
+# Clock gates are split until each drives one compact group directly. A
+# register that the tree builder left on an inner tree net moves to a leaf
+# with at most GATE_SINKS_MAX pins.
 export GATE_CELL          = sky130_fd_sc_hd__sdlclkp_4
 export GATE_SINKS_MAX     = 24
 export GATE_SPAN_MAX      = 100

@@ -215,13 +215,26 @@ proc register_leaves {block root} {
     return $leaves
 }
 
-# Each SRAM clock pin joins the register leaf whose driver is nearest
-set leaves [register_leaves $block $core_net]
-foreach iterm $sram_clocks {
-    lassign [$iterm getAvgXY] - px py
+# The tree builder can hang a register on an inner net beside the buffers
+# that it drives (clknet_4_1_0_core_clk_regs: one flop among 16 buffers on
+# 0.32 pF, 0.33 ns of slew at tt), where it is clocked a level early. Such
+# registers move to the nearest leaf net that drives at most GATE_SINKS_MAX
+# sinks, and only the true leaves take the SRAM clock pins.
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Nearest leaf net whose driver has room for another sink
+proc nearest_leaf {leaves px py sinks_max} {
     set best ""
     set best_distance 1e18
     foreach net $leaves {
+        if {[llength [$net getITerms]] > $sinks_max} continue
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             lassign [[$driver getInst] getLocation] dx dy
@@ -232,6 +245,37 @@ foreach iterm $sram_clocks {
             }
         }
     }
+    return [list $best $best_distance]
+}
+
+set leaves {}
+set inner {}
+foreach net [register_leaves $block $core_net] {
+    if {[drives_buffers $net]} {
+        lappend inner $net
+    } else {
+        lappend leaves $net
+    }
+}
+set moved 0
+foreach net $inner {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || ![[$inst getMaster] isSequential] || [string match *dlclkp* [[$inst getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] - px py
+        lassign [nearest_leaf $leaves $px $py $::env(GATE_SINKS_MAX)] best -
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+}
+puts "cts: $moved registers moved from [llength $inner] inner tree nets to leaves"
+
+# Each SRAM clock pin joins the register leaf whose driver is nearest
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] - px py
+    lassign [nearest_leaf $leaves $px $py 1000000] best best_distance
     $iterm connect $best
     puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]

@@ -96,6 +96,17 @@ detail-routed; the difference is left to the timing ECO.
   -9.000) at ss, hold -0.015 ns at ss and +0.022 ns at ff. x9 has not
   been detail-routed.
 
+- Registers on inner tree nets (run c12, kept): the tree builder had left
+  295 registers on 31 nets that also drive tree buffers, so those
+  registers were clocked a level early. Moved to the nearest leaf net with
+  at most 24 pins, on c9's tree: no register clock pin over 150 ps at tt
+  on placement parasitics (worst 0.133 ns), skew 0.946 -> 0.658 ns,
+  insertion 4.254 ns unchanged, setup +0.053 ns after the stage's repair.
+  Moved to the nearest leaf with no cap (c10), 36 pins were over 150 ps
+  (worst 0.173 ns). Given leaf buffers of their own by insert_buffer (c11),
+  only 3 of the 34 buffers were left in the stage's database and one pin
+  stayed at 0.334 ns; that form was dropped without finding why.
+
 The two register pins over 150 ps in c7 and c9 sit on a level-4 net of the
 register tree (clknet_4_1_0_core_clk_regs, 0.32 pF), where the tree
 builder hung a flop beside 16 buffers, one of them 574 um away.
@@ -127,3 +138,33 @@ crashed in the legalizer (SIGFPE in Opendp::pointOffMacro) until a
 detailed_placement had run in the session, and the paths of
 find_timing_paths are read out before the first insertion, which ends
 their validity (a segmentation fault otherwise).
+
+6 Detailed route of x6
+----------------------
+
+x6's global route database (the committed groute stage of commit 6acc6ca,
+with the clock tree of x4) went to the droute stage on 11 threads with
+the committed 64 iterations. The router's count after each iteration and
+the iteration's time were:
+
+=========  ===========  ==========  =========  ===========  ==========
+Iteration  Violations   Minutes     Iteration  Violations   Minutes
+=========  ===========  ==========  =========  ===========  ==========
+0          112,209      10.7        8          4,936        7.8
+1          89,395       11.6        9          3,840        11.2
+2          83,993       10.5        10         1,766        13.8
+3          37,845       15.4        11         1,019        11.0
+4          19,302       9.8         12         757          16.9
+5          12,396       6.8         13         559          14.8
+6          8,330        5.0         14         478          13.5
+7          6,445        5.0         15         412          10.8
+=========  ===========  ==========  =========  ===========  ==========
+
+After iteration 0, met1 carried 1.40 m of the 3.72 m of wire and most of
+the shorts (65,108 of 81,153). The 412 left after iteration 15 are all on
+met1 to met3 (met1: 160 spacing, 203 shorts). From iteration 9 on, an
+iteration took 11 to 17 minutes while using about two of the 11 threads:
+a few hard regions set its length. At 10 to 15 percent fewer violations
+an iteration, the route would need about 20 more iterations, some four
+hours, so it was not finished in this working period and nothing after it
+(extraction, ECO, fill, GDS, sign-off) was run on x6.
