@@ -107,6 +107,15 @@ detail-routed; the difference is left to the timing ECO.
   only 3 of the 34 buffers were left in the stage's database and one pin
   stayed at 0.334 ns; that form was dropped without finding why.
 
+- A buffer level under each of the 104 leaf nets that clock registers
+  directly, on c12's tree (run c14, not kept): insertion 4.434 ns and skew
+  0.841 ns, both worse, since the earliest sinks were gated registers
+  (u_corr_lane1/s3_nseg_m1[1] at 3.594 ns) and the latest an ungated one.
+- Global route of c12's tree by the committed groute stage (run x10):
+  overflow 1,078, setup -2.597 ns before repair. With the clock nets
+  allowed on met1 to met4 instead of met3 and met4, global route alone
+  overflowed by 887. Neither has been detail-routed.
+
 The two register pins over 150 ps in c7 and c9 sit on a level-4 net of the
 register tree (clknet_4_1_0_core_clk_regs, 0.32 pF), where the tree
 builder hung a flop beside 16 buffers, one of them 574 um away.
@@ -150,21 +159,24 @@ the iteration's time were:
 =========  ===========  ==========  =========  ===========  ==========
 Iteration  Violations   Minutes     Iteration  Violations   Minutes
 =========  ===========  ==========  =========  ===========  ==========
-0          112,209      10.7        8          4,936        7.8
-1          89,395       11.6        9          3,840        11.2
-2          83,993       10.5        10         1,766        13.8
-3          37,845       15.4        11         1,019        11.0
-4          19,302       9.8         12         757          16.9
-5          12,396       6.8         13         559          14.8
-6          8,330        5.0         14         478          13.5
-7          6,445        5.0         15         412          10.8
+0          112,209      10.7        10         1,766        13.8
+1          89,395       11.6        11         1,019        11.0
+2          83,993       10.5        12         757          16.9
+3          37,845       15.4        13         559          14.8
+4          19,302       9.8         14         478          13.5
+5          12,396       6.8         15         412          10.8
+6          8,330        5.0         16         313          11.4
+7          6,445        5.0         17         373          6.2
+8          4,936        7.8         18         205          11.2
+9          3,840        11.2        19         177          11.2
 =========  ===========  ==========  =========  ===========  ==========
 
 After iteration 0, met1 carried 1.40 m of the 3.72 m of wire and most of
-the shorts (65,108 of 81,153). The 412 left after iteration 15 are all on
-met1 to met3 (met1: 160 spacing, 203 shorts). From iteration 9 on, an
-iteration took 11 to 17 minutes while using about two of the 11 threads:
-a few hard regions set its length. At 10 to 15 percent fewer violations
-an iteration, the route would need about 20 more iterations, some four
-hours, so it was not finished in this working period and nothing after it
-(extraction, ECO, fill, GDS, sign-off) was run on x6.
+the shorts (65,108 of 81,153). The 412 left after iteration 15 were all
+on met1 to met3 (met1: 160 spacing, 203 shorts). From iteration 9 on, an
+iteration took 6 to 17 minutes while using about two of the 11 threads:
+a few hard regions set its length. The count rose once (iteration 17)
+and fell by 10 to 40 percent an iteration otherwise. The route was still
+running after iteration 19, more than three and a half hours in, when
+this record was written, so nothing after it (extraction, ECO, fill,
+GDS, sign-off) has been run on x6.
