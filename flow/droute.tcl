@@ -19,22 +19,7 @@ if {![grt::have_routes]} {
 # =============================================================================
 # Detailed route
 # =============================================================================
-set reports [file dirname $::env(OUT_DB)]/reports
-file mkdir $reports
-set route_args [list \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
-    -output_drc $reports/droute_drc.rpt \
-    -verbose 1]
-detailed_route {*}$route_args
-
-# Diodes on the nets that still break the ratio, then a repair route
-for {set round 1} {$round <= $::env(DROUTE_ANTENNA_ROUNDS)} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
-    global_connect
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/droute_antennas.rpt
+route_with_antennas droute
 
 # =============================================================================
 # Reports

@@ -148,21 +148,7 @@ check_placement -verbose
 # =============================================================================
 # Detailed route of the changed nets
 # =============================================================================
-set reports [file dirname $::env(OUT_DB)]/reports
-file mkdir $reports
-set route_args [list \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 1} {$round <= $::env(DROUTE_ANTENNA_ROUNDS)} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
-    global_connect
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/eco_antennas.rpt
+route_with_antennas eco
 
 report_design_area
 write_stage

@@ -30,3 +30,23 @@ proc keep_out_cells {} {
 proc write_stage {} {
     write_db $::env(OUT_DB)
 }
+
+# Detailed route, then diodes on the nets that still break the ratio and a
+# repair route, for at most DROUTE_ANTENNA_ROUNDS rounds. Reports go beside
+# the output database, named by PREFIX.
+proc route_with_antennas {prefix} {
+    set reports [file dirname $::env(OUT_DB)]/reports
+    file mkdir $reports
+    set route_args [list \
+        -droute_end_iter $::env(DROUTE_END_ITER) \
+        -output_drc $reports/${prefix}_drc.rpt \
+        -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 1} {$round <= $::env(DROUTE_ANTENNA_ROUNDS)} {incr round} {
+        if {![check_antennas]} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
+        global_connect
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $reports/${prefix}_antennas.rpt
+}
