@@ -40,6 +40,10 @@ and 0f06a56. Area is
 the standard-cell area of the synthesized netlist. Overflow is the global
 router's total.
 The synth row gives the core_clk slack of the unplaced netlist.
+The rows from "Repair at groute" on come from the flow of commits 6acc6ca
+to 2f64014 (flow_route_repair.rst names each run's scripts); x6's droute
+row gives the router's count after iteration 28 of a route that had not
+ended, with no timing.
 
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 Run                          Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -72,9 +76,12 @@ No placer padding            groute     -5.606    -1277.8   -0.338     17,625   
 No placer padding            droute     n/a       n/a       n/a        n/a       123,830  560,176     flow_route_congestion.rst
 Repair at groute (x6)        groute     -0.724    -44.294   -0.146     178       n/a      560,176     flow_route_repair.rst
 Antennas before repair (x8)  groute     -0.447    -13.102   -0.129     178       n/a      560,176     flow_route_repair.rst
-Gates of 8 in 40 um, stopped groute     -14.677   -2065.4   -2.636     15,811    n/a      560,176     flow_route_repair.rst
+8-register gates, stopped    groute     -14.677   -2065.4   -2.636     15,811    n/a      560,176     flow_route_repair.rst
 Buffer under gates (c9)      cts        0.062     0.000     0.048      n/a       n/a      560,176     flow_route_repair.rst
 Buffer under gates (x9)      groute     -1.075    -9.000    -0.015     942       n/a      560,176     flow_route_repair.rst
+Inner-net registers (c12)    cts        0.053     0.000     0.048      n/a       n/a      560,176     flow_route_repair.rst
+Inner-net registers (x10)    groute     -0.581    -13.265   -0.108     1,078     n/a      560,176     flow_route_repair.rst
+Repair at groute (x6)        droute     n/a       n/a       n/a        n/a       49       560,176     flow_route_repair.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers

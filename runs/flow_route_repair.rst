@@ -112,7 +112,8 @@ detail-routed; the difference is left to the timing ECO.
   0.841 ns, both worse, since the earliest sinks were gated registers
   (u_corr_lane1/s3_nseg_m1[1] at 3.594 ns) and the latest an ungated one.
 - Global route of c12's tree by the committed groute stage (run x10):
-  overflow 1,078, setup -2.597 ns before repair. With the clock nets
+  overflow 1,078, setup -2.597 ns before repair and -0.581 ns (TNS
+  -13.265) after it and the antenna diodes, hold -0.108 ns at ff. With the clock nets
   allowed on met1 to met4 instead of met3 and met4, global route alone
   overflowed by 887. Neither has been detail-routed.
 
@@ -156,27 +157,30 @@ with the clock tree of x4) went to the droute stage on 11 threads with
 the committed 64 iterations. The router's count after each iteration and
 the iteration's time were:
 
-=========  ===========  ==========  =========  ===========  ==========
-Iteration  Violations   Minutes     Iteration  Violations   Minutes
-=========  ===========  ==========  =========  ===========  ==========
-0          112,209      10.7        10         1,766        13.8
-1          89,395       11.6        11         1,019        11.0
-2          83,993       10.5        12         757          16.9
-3          37,845       15.4        13         559          14.8
-4          19,302       9.8         14         478          13.5
-5          12,396       6.8         15         412          10.8
-6          8,330        5.0         16         313          11.4
-7          6,445        5.0         17         373          6.2
-8          4,936        7.8         18         205          11.2
-9          3,840        11.2        19         177          11.2
-=========  ===========  ==========  =========  ===========  ==========
+=========  ==========  ========  =========  ==========  ========  =========  ==========  ========
+Iteration  Violations  Minutes   Iteration  Violations  Minutes   Iteration  Violations  Minutes
+=========  ==========  ========  =========  ==========  ========  =========  ==========  ========
+0          112,209     10.7      10         1,766       13.8      20         132         7.1
+1          89,395      11.6      11         1,019       11.0      21         99          6.1
+2          83,993      10.5      12         757         16.9      22         62          1.9
+3          37,845      15.4      13         559         14.8      23         62          10.6
+4          19,302      9.8       14         478         13.5      24         59          1.4
+5          12,396      6.8       15         412         10.8      25         59          2.0
+6          8,330       5.0       16         313         11.4      26         58          2.0
+7          6,445       5.0       17         373         6.2       27         49          2.3
+8          4,936       7.8       18         205         11.2      28         49          2.5
+9          3,840       11.2      19         177         11.2
+=========  ==========  ========  =========  ==========  ========  =========  ==========  ========
 
 After iteration 0, met1 carried 1.40 m of the 3.72 m of wire and most of
 the shorts (65,108 of 81,153). The 412 left after iteration 15 were all
-on met1 to met3 (met1: 160 spacing, 203 shorts). From iteration 9 on, an
-iteration took 6 to 17 minutes while using about two of the 11 threads:
-a few hard regions set its length. The count rose once (iteration 17)
-and fell by 10 to 40 percent an iteration otherwise. The route was still
-running after iteration 19, more than three and a half hours in, when
-this record was written, so nothing after it (extraction, ECO, fill,
+on met1 to met3 (met1: 160 spacing, 203 shorts). From iteration 9 to 21 an
+iteration took 6 to 17 minutes while using about two of the 11 threads,
+so a few hard regions set its length; from iteration 22 on, most took
+about two minutes. The count rose once (iteration 17)
+and fell by 10 to 40 percent an iteration down to about 60, then by a
+few an iteration. The 49 left after iteration 28 are met1 spacing (19)
+and shorts (27) and met2 spacing (2) and a short (1). The route was
+still running in iteration 29, four and a half hours in, when this record
+was written, so nothing after it (antenna rounds, extraction, ECO, fill,
 GDS, sign-off) has been run on x6.
