@@ -96,186 +96,200 @@ reason = "The SRAM views limit address and mask slew to 0.04 ns, which no sky130
 mode   = "func_eco"
 corner = "ss_100C_1v60"
 sources.VPWR = [
+    ["met5", 12.04, 1316.48],
+    ["met5", 2364.78, 1316.48],
+    ["met5", 12.04, 1289.28],
+    ["met5", 2364.78, 1289.28],
+    ["met5", 12.04, 1262.08],
+    ["met5", 2364.78, 1262.08],
+    ["met5", 12.04, 1234.88],
+    ["met5", 2364.78, 1234.88],
     ["met5", 12.04, 1207.68],
-    ["met5", 2441.14, 1207.68],
+    ["met5", 2364.78, 1207.68],
     ["met5", 12.04, 1180.48],
-    ["met5", 2441.14, 1180.48],
+    ["met5", 2364.78, 1180.48],
     ["met5", 12.04, 1153.28],
-    ["met5", 2441.14, 1153.28],
+    ["met5", 2364.78, 1153.28],
     ["met5", 12.04, 1126.08],
-    ["met5", 2441.14, 1126.08],
+    ["met5", 2364.78, 1126.08],
     ["met5", 12.04, 1098.88],
-    ["met5", 2441.14, 1098.88],
+    ["met5", 2364.78, 1098.88],
     ["met5", 12.04, 1071.68],
-    ["met5", 2441.14, 1071.68],
+    ["met5", 2364.78, 1071.68],
     ["met5", 12.04, 1044.48],
-    ["met5", 2441.14, 1044.48],
+    ["met5", 2364.78, 1044.48],
     ["met5", 12.04, 1017.28],
-    ["met5", 2441.14, 1017.28],
+    ["met5", 2364.78, 1017.28],
     ["met5", 12.04, 990.08],
-    ["met5", 2441.14, 990.08],
+    ["met5", 2364.78, 990.08],
     ["met5", 12.04, 962.88],
-    ["met5", 2441.14, 962.88],
+    ["met5", 2364.78, 962.88],
     ["met5", 12.04, 935.68],
-    ["met5", 2441.14, 935.68],
+    ["met5", 2364.78, 935.68],
     ["met5", 12.04, 908.48],
-    ["met5", 2441.14, 908.48],
+    ["met5", 2364.78, 908.48],
     ["met5", 12.04, 881.28],
-    ["met5", 2441.14, 881.28],
+    ["met5", 2364.78, 881.28],
     ["met5", 12.04, 854.08],
-    ["met5", 2441.14, 854.08],
+    ["met5", 2364.78, 854.08],
     ["met5", 12.04, 826.88],
-    ["met5", 2441.14, 826.88],
+    ["met5", 2364.78, 826.88],
     ["met5", 12.04, 799.68],
-    ["met5", 2441.14, 799.68],
+    ["met5", 2364.78, 799.68],
     ["met5", 12.04, 772.48],
-    ["met5", 2441.14, 772.48],
+    ["met5", 2364.78, 772.48],
     ["met5", 12.04, 745.28],
-    ["met5", 2441.14, 745.28],
+    ["met5", 2364.78, 745.28],
     ["met5", 12.04, 718.08],
-    ["met5", 2441.14, 718.08],
+    ["met5", 2364.78, 718.08],
     ["met5", 12.04, 690.88],
-    ["met5", 2441.14, 690.88],
+    ["met5", 2364.78, 690.88],
     ["met5", 12.04, 663.68],
-    ["met5", 2441.14, 663.68],
+    ["met5", 2364.78, 663.68],
     ["met5", 12.04, 636.48],
-    ["met5", 2441.14, 636.48],
+    ["met5", 2364.78, 636.48],
     ["met5", 12.04, 609.28],
-    ["met5", 2441.14, 609.28],
+    ["met5", 2364.78, 609.28],
     ["met5", 12.04, 582.08],
-    ["met5", 2441.14, 582.08],
+    ["met5", 2364.78, 582.08],
     ["met5", 12.04, 554.88],
-    ["met5", 2441.14, 554.88],
+    ["met5", 2364.78, 554.88],
     ["met5", 12.04, 527.68],
-    ["met5", 2441.14, 527.68],
+    ["met5", 2364.78, 527.68],
     ["met5", 12.04, 500.48],
-    ["met5", 2441.14, 500.48],
+    ["met5", 2364.78, 500.48],
     ["met5", 12.04, 473.28],
-    ["met5", 2441.14, 473.28],
+    ["met5", 2364.78, 473.28],
     ["met5", 12.04, 446.08],
-    ["met5", 2441.14, 446.08],
+    ["met5", 2364.78, 446.08],
     ["met5", 12.04, 418.88],
-    ["met5", 2441.14, 418.88],
+    ["met5", 2364.78, 418.88],
     ["met5", 12.04, 391.68],
-    ["met5", 2441.14, 391.68],
+    ["met5", 2364.78, 391.68],
     ["met5", 12.04, 364.48],
-    ["met5", 2441.14, 364.48],
+    ["met5", 2364.78, 364.48],
     ["met5", 12.04, 337.28],
-    ["met5", 2441.14, 337.28],
+    ["met5", 2364.78, 337.28],
     ["met5", 12.04, 310.08],
-    ["met5", 2441.14, 310.08],
+    ["met5", 2364.78, 310.08],
     ["met5", 12.04, 282.88],
-    ["met5", 2441.14, 282.88],
+    ["met5", 2364.78, 282.88],
     ["met5", 12.04, 255.68],
-    ["met5", 2441.14, 255.68],
+    ["met5", 2364.78, 255.68],
     ["met5", 12.04, 228.48],
-    ["met5", 2441.14, 228.48],
+    ["met5", 2364.78, 228.48],
     ["met5", 12.04, 201.28],
-    ["met5", 2441.14, 201.28],
+    ["met5", 2364.78, 201.28],
     ["met5", 12.04, 174.08],
-    ["met5", 2441.14, 174.08],
+    ["met5", 2364.78, 174.08],
     ["met5", 12.04, 146.88],
-    ["met5", 2441.14, 146.88],
+    ["met5", 2364.78, 146.88],
     ["met5", 12.04, 119.68],
-    ["met5", 2441.14, 119.68],
+    ["met5", 2364.78, 119.68],
     ["met5", 12.04, 92.48],
-    ["met5", 2441.14, 92.48],
+    ["met5", 2364.78, 92.48],
     ["met5", 12.04, 65.28],
-    ["met5", 2441.14, 65.28],
+    ["met5", 2364.78, 65.28],
     ["met5", 12.04, 38.08],
-    ["met5", 2441.14, 38.08],
+    ["met5", 2364.78, 38.08],
 ]
 sources.VGND = [
+    ["met5", 12.04, 1302.88],
+    ["met5", 2364.78, 1302.88],
+    ["met5", 12.04, 1275.68],
+    ["met5", 2364.78, 1275.68],
+    ["met5", 12.04, 1248.48],
+    ["met5", 2364.78, 1248.48],
     ["met5", 12.04, 1221.28],
-    ["met5", 2441.14, 1221.28],
+    ["met5", 2364.78, 1221.28],
     ["met5", 12.04, 1194.08],
-    ["met5", 2441.14, 1194.08],
+    ["met5", 2364.78, 1194.08],
     ["met5", 12.04, 1166.88],
-    ["met5", 2441.14, 1166.88],
+    ["met5", 2364.78, 1166.88],
     ["met5", 12.04, 1139.68],
-    ["met5", 2441.14, 1139.68],
+    ["met5", 2364.78, 1139.68],
     ["met5", 12.04, 1112.48],
-    ["met5", 2441.14, 1112.48],
+    ["met5", 2364.78, 1112.48],
     ["met5", 12.04, 1085.28],
-    ["met5", 2441.14, 1085.28],
+    ["met5", 2364.78, 1085.28],
     ["met5", 12.04, 1058.08],
-    ["met5", 2441.14, 1058.08],
+    ["met5", 2364.78, 1058.08],
     ["met5", 12.04, 1030.88],
-    ["met5", 2441.14, 1030.88],
+    ["met5", 2364.78, 1030.88],
     ["met5", 12.04, 1003.68],
-    ["met5", 2441.14, 1003.68],
+    ["met5", 2364.78, 1003.68],
     ["met5", 12.04, 976.48],
-    ["met5", 2441.14, 976.48],
+    ["met5", 2364.78, 976.48],
     ["met5", 12.04, 949.28],
-    ["met5", 2441.14, 949.28],
+    ["met5", 2364.78, 949.28],
     ["met5", 12.04, 922.08],
-    ["met5", 2441.14, 922.08],
+    ["met5", 2364.78, 922.08],
     ["met5", 12.04, 894.88],
-    ["met5", 2441.14, 894.88],
+    ["met5", 2364.78, 894.88],
     ["met5", 12.04, 867.68],
-    ["met5", 2441.14, 867.68],
+    ["met5", 2364.78, 867.68],
     ["met5", 12.04, 840.48],
-    ["met5", 2441.14, 840.48],
+    ["met5", 2364.78, 840.48],
     ["met5", 12.04, 813.28],
-    ["met5", 2441.14, 813.28],
+    ["met5", 2364.78, 813.28],
     ["met5", 12.04, 786.08],
-    ["met5", 2441.14, 786.08],
+    ["met5", 2364.78, 786.08],
     ["met5", 12.04, 758.88],
-    ["met5", 2441.14, 758.88],
+    ["met5", 2364.78, 758.88],
     ["met5", 12.04, 731.68],
-    ["met5", 2441.14, 731.68],
+    ["met5", 2364.78, 731.68],
     ["met5", 12.04, 704.48],
-    ["met5", 2441.14, 704.48],
+    ["met5", 2364.78, 704.48],
     ["met5", 12.04, 677.28],
-    ["met5", 2441.14, 677.28],
+    ["met5", 2364.78, 677.28],
     ["met5", 12.04, 650.08],
-    ["met5", 2441.14, 650.08],
+    ["met5", 2364.78, 650.08],
     ["met5", 12.04, 622.88],
-    ["met5", 2441.14, 622.88],
+    ["met5", 2364.78, 622.88],
     ["met5", 12.04, 595.68],
-    ["met5", 2441.14, 595.68],
+    ["met5", 2364.78, 595.68],
     ["met5", 12.04, 568.48],
-    ["met5", 2441.14, 568.48],
+    ["met5", 2364.78, 568.48],
     ["met5", 12.04, 541.28],
-    ["met5", 2441.14, 541.28],
+    ["met5", 2364.78, 541.28],
     ["met5", 12.04, 514.08],
-    ["met5", 2441.14, 514.08],
+    ["met5", 2364.78, 514.08],
     ["met5", 12.04, 486.88],
-    ["met5", 2441.14, 486.88],
+    ["met5", 2364.78, 486.88],
     ["met5", 12.04, 459.68],
-    ["met5", 2441.14, 459.68],
+    ["met5", 2364.78, 459.68],
     ["met5", 12.04, 432.48],
-    ["met5", 2441.14, 432.48],
+    ["met5", 2364.78, 432.48],
     ["met5", 12.04, 405.28],
-    ["met5", 2441.14, 405.28],
+    ["met5", 2364.78, 405.28],
     ["met5", 12.04, 378.08],
-    ["met5", 2441.14, 378.08],
+    ["met5", 2364.78, 378.08],
     ["met5", 12.04, 350.88],
-    ["met5", 2441.14, 350.88],
+    ["met5", 2364.78, 350.88],
     ["met5", 12.04, 323.68],
-    ["met5", 2441.14, 323.68],
+    ["met5", 2364.78, 323.68],
     ["met5", 12.04, 296.48],
-    ["met5", 2441.14, 296.48],
+    ["met5", 2364.78, 296.48],
     ["met5", 12.04, 269.28],
-    ["met5", 2441.14, 269.28],
+    ["met5", 2364.78, 269.28],
     ["met5", 12.04, 242.08],
-    ["met5", 2441.14, 242.08],
+    ["met5", 2364.78, 242.08],
     ["met5", 12.04, 214.88],
-    ["met5", 2441.14, 214.88],
+    ["met5", 2364.78, 214.88],
     ["met5", 12.04, 187.68],
-    ["met5", 2441.14, 187.68],
+    ["met5", 2364.78, 187.68],
     ["met5", 12.04, 160.48],
-    ["met5", 2441.14, 160.48],
+    ["met5", 2364.78, 160.48],
     ["met5", 12.04, 133.28],
-    ["met5", 2441.14, 133.28],
+    ["met5", 2364.78, 133.28],
     ["met5", 12.04, 106.08],
-    ["met5", 2441.14, 106.08],
+    ["met5", 2364.78, 106.08],
     ["met5", 12.04, 78.88],
-    ["met5", 2441.14, 78.88],
+    ["met5", 2364.78, 78.88],
     ["met5", 12.04, 51.68],
-    ["met5", 2441.14, 51.68],
+    ["met5", 2364.78, 51.68],
     ["met5", 12.04, 24.48],
-    ["met5", 2441.14, 24.48],
+    ["met5", 2364.78, 24.48],
 ]
 
 # =============================================================================
