@@ -21,34 +21,32 @@ proc macro_box {block name} {
 proc port_list {names} {
     set ports {}
     foreach name $names {
-        set bits [lsort -dictionary [get_ports -quiet $name]]
+        set bits [lsort -dictionary [lmap port [get_ports -quiet $name] {get_full_name $port}]]
         if {![llength $bits]} {
             error "pins: no port matches $name"
         }
-        foreach port $bits {
-            lappend ports [get_full_name $port]
-        }
+        lappend ports {*}$bits
     }
     return $ports
 }
 
 set pitch 1.84
 
-# North pins on met2, west pins on met3, each on its own track
+# North pins on met2, west pins on met3. The first pin of a group is put on
+# a track and the pitches are whole tracks, so every pin of a group keeps
+# exactly the same pitch, which the mirrored-stepping ECO relies on.
 proc north_pins {names first_x y pitch} {
-    set x $first_x
+    set x [expr {round(($first_x - 0.23) / 0.46) * 0.46 + 0.23}]
     foreach name $names {
-        set track [expr {round(($x - 0.23) / 0.46) * 0.46 + 0.23}]
-        place_pin -pin_name $name -layer met2 -location [list $track $y] -pin_size {0.28 2.0} -force_to_die_boundary
+        place_pin -pin_name $name -layer met2 -location [list $x $y] -pin_size {0.28 2.0} -force_to_die_boundary
         set x [expr {$x + $pitch}]
     }
     return $x
 }
 proc west_pins {names first_y pitch} {
-    set y $first_y
+    set y [expr {round(($first_y - 0.34) / 0.68) * 0.68 + 0.34}]
     foreach name $names {
-        set track [expr {round(($y - 0.34) / 0.68) * 0.68 + 0.34}]
-        place_pin -pin_name $name -layer met3 -location [list 0 $track] -pin_size {2.0 0.3} -force_to_die_boundary
+        place_pin -pin_name $name -layer met3 -location [list 0 $y] -pin_size {2.0 0.3} -force_to_die_boundary
         set y [expr {$y - $pitch}]
     }
     return $y
