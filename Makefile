@@ -25,7 +25,7 @@ FLOW_SDC    = flow/flow.sdc constraints/func.sdc
 
 export PROJECT_ROOT FLOW_BUILD VIEWS_DIR
 
-.PHONY: synth floorplan place dplace cts groute droute eco final handoff signoff check-floorplan check-flow check-clock check-scan power-sources flow-image clean-flow FORCE
+.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock check-scan power-sources flow-image clean-flow FORCE
 
 # Content stamps: a stage reruns only when the hash of its inputs and
 # settings changes, whatever the files' dates
@@ -160,7 +160,19 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5
 	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(CELL_GDS) $(ADDITIONAL_GDS)" \
 	    -r flow/gds.py 2>&1 | tee $(FLOW_LOGS)/final_gds.log
 
+# Hand-off folder: GDS, netlist, abstract LEF, the Liberty and SPEF of each
+# view corner (ss, tt and ff) and the SDC of each mode. The mirrored
+# stepping writes the same set into its own folder (eco/mirror.mk).
 VIEWS_OUT = $(FLOW_BUILD)/views_out
+MODES     = func shift
+
+$(VIEWS_OUT)/cce.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/cce.v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(eval $(call stamp,abstract,$(FLOW_BUILD)/final.odb flow/abstract.tcl,))
 
@@ -169,21 +181,59 @@ $(VIEWS_OUT)/cce.lef: $(FLOW_STAMPS)/abstract.md5
 	IN_DB=$(FLOW_BUILD)/final.odb OUT_LEF=$@ $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_LOGS)/abstract.log >/dev/null
 	@test -f $@
 
-# views CORNER, Liberty files: one session for each corner
+# views CORNER, Liberty files: one session for each corner, timed in mode func
 define views
 $(eval $(call stamp,views_$(1),$(FLOW_BUILD)/final.odb constraints/func.sdc flow/views.tcl flow/setup.tcl $(2),))
-$(VIEWS_OUT)/cce_$(1).lib $(VIEWS_OUT)/cce_$(1).spef $(VIEWS_OUT)/cce_$(1).sdc &: $(FLOW_STAMPS)/views_$(1).md5
+$(VIEWS_OUT)/cce_$(1).lib $(VIEWS_OUT)/cce_$(1).spef &: $(FLOW_STAMPS)/views_$(1).md5
 	@mkdir -p $(FLOW_LOGS)
-	IN_DB=$(FLOW_BUILD)/final.odb CORNERS=$(1) VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log >/dev/null
-	@test -f $(VIEWS_OUT)/cce_$(1).lib
+	IN_DB=$(FLOW_BUILD)/final.odb CORNERS=$(1) MODE=func VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log >/dev/null
+	@test -f $(VIEWS_OUT)/cce_$(1).lib && test -f $(VIEWS_OUT)/cce_$(1).spef
 endef
 
 $(eval $(call views,slow,$(SLOW_LIB_FILES)))
+$(eval $(call views,typical,$(TYPICAL_LIB_FILES)))
 $(eval $(call views,fast,$(FAST_LIB_FILES)))
+
+# Every view corner's Liberty files, and its SPEF in a hand-off folder
+VIEW_LIB_FILES = $(sort $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+view_spefs     = $(foreach corner,$(VIEW_CORNERS),$(1)/cce_$(corner).spef)
+
+# mode_sdc MODE: one session with every view corner and its SPEF
+define mode_sdc
+$(eval $(call stamp,sdc_$(1),$(FLOW_BUILD)/final.odb constraints/$(1).sdc flow/mode_sdc.tcl flow/setup.tcl $(VIEW_LIB_FILES) $(call view_spefs,$(VIEWS_OUT)),))
+$(VIEWS_OUT)/cce_$(1).sdc: $(FLOW_STAMPS)/sdc_$(1).md5
+	@mkdir -p $(FLOW_LOGS)
+	IN_DB=$(FLOW_BUILD)/final.odb CORNERS="$(VIEW_CORNERS)" MODE=$(1) VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(FLOW_LOGS)/sdc_$(1).log >/dev/null
+	@test -f $$@
+endef
+
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(mode))))
 
 final: $(FLOW_BUILD)/final.gds
 
-handoff: $(VIEWS_OUT)/cce.lef $(foreach corner,$(CORNERS),$(VIEWS_OUT)/cce_$(corner).lib) $(FLOW_BUILD)/final.v
+HANDOFF_FILES = $(addprefix $(VIEWS_OUT)/,cce.gds cce.v cce.lef \
+                  $(foreach corner,$(VIEW_CORNERS),cce_$(corner).lib cce_$(corner).spef) \
+                  $(foreach mode,$(MODES),cce_$(mode).sdc))
+
+handoff: $(HANDOFF_FILES)
+
+# -----------------------------------------------------------------------------
+# Pin tables of the integration notes
+# -----------------------------------------------------------------------------
+# Each table is read from a database that a build has made: the target
+# fails when the database is missing, and never builds one
+PINS_DB_BASE ?= $(FLOW_BUILD)/4_pins.odb
+
+# pin_table DATABASE, RST file, target
+define pin_table
+@test -f $(1) || { echo "$(3): no database $(1); build it first" >&2; exit 1; }
+IN_DB=$(1) OUT=$(2) TARGET=$(3) $(OPENROAD) scripts/pin_table.tcl
+endef
+
+pin-tables: pin-table-base pin-table-eco
+
+pin-table-base:
+	$(call pin_table,$(PINS_DB_BASE),doc/pins_base.rst,$@)
 
 # -----------------------------------------------------------------------------
 # Checks

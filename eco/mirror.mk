@@ -79,3 +79,69 @@ $(ECO_BUILD)/reports/eco_count.txt: $(ECO_BASE) $(ECO_BUILD)/final.odb scripts/e
 	cat $@
 
 eco-mirror: $(ECO_BUILD)/final.gds $(foreach corner,$(CORNERS),$(ECO_BUILD)/final_$(corner).spef) $(ECO_BUILD)/reports/eco_count.txt
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# The same set as the base's, from the ECO's final database into its own
+# folder: GDS, netlist, abstract LEF, the Liberty and SPEF of each view
+# corner, timed in mode func_eco, and the SDC of each mode
+ECO_VIEWS_OUT = $(ECO_BUILD)/views_out
+ECO_MODES     = func_eco shift
+
+.PHONY: handoff-eco pin-table-eco
+
+$(ECO_VIEWS_OUT)/cce.gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_OUT)/cce.v: $(ECO_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call eco_stamp,abstract,$(ECO_BUILD)/final.odb flow/abstract.tcl,))
+
+$(ECO_VIEWS_OUT)/cce.lef: $(ECO_STAMPS)/abstract.md5
+	@mkdir -p $(@D) $(ECO_LOGS)
+	IN_DB=$(ECO_BUILD)/final.odb OUT_LEF=$@ $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(ECO_LOGS)/abstract.log >/dev/null
+	@test -f $@
+
+# eco_views CORNER, Liberty files: one session for each corner
+define eco_views
+$(eval $(call eco_stamp,views_$(1),$(ECO_BUILD)/final.odb constraints/func_eco.sdc flow/views.tcl flow/setup.tcl $(2),))
+$(ECO_VIEWS_OUT)/cce_$(1).lib $(ECO_VIEWS_OUT)/cce_$(1).spef &: $(ECO_STAMPS)/views_$(1).md5
+	@mkdir -p $(ECO_LOGS)
+	IN_DB=$(ECO_BUILD)/final.odb CORNERS=$(1) MODE=func_eco LIBRARY=cce_eco VIEWS_OUT=$(ECO_VIEWS_OUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOGS)/views_$(1).log >/dev/null
+	@test -f $(ECO_VIEWS_OUT)/cce_$(1).lib && test -f $(ECO_VIEWS_OUT)/cce_$(1).spef
+endef
+
+$(eval $(call eco_views,slow,$(SLOW_LIB_FILES)))
+$(eval $(call eco_views,typical,$(TYPICAL_LIB_FILES)))
+$(eval $(call eco_views,fast,$(FAST_LIB_FILES)))
+
+# eco_mode_sdc MODE: one session with every view corner and its SPEF
+define eco_mode_sdc
+$(eval $(call eco_stamp,sdc_$(1),$(ECO_BUILD)/final.odb constraints/$(1).sdc flow/mode_sdc.tcl flow/setup.tcl $(VIEW_LIB_FILES) $(call view_spefs,$(ECO_VIEWS_OUT)),))
+$(ECO_VIEWS_OUT)/cce_$(1).sdc: $(ECO_STAMPS)/sdc_$(1).md5
+	@mkdir -p $(ECO_LOGS)
+	IN_DB=$(ECO_BUILD)/final.odb CORNERS="$(VIEW_CORNERS)" MODE=$(1) VIEWS_OUT=$(ECO_VIEWS_OUT) $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(ECO_LOGS)/sdc_$(1).log >/dev/null
+	@test -f $$@
+endef
+
+$(foreach mode,$(ECO_MODES),$(eval $(call eco_mode_sdc,$(mode))))
+
+ECO_HANDOFF_FILES = $(addprefix $(ECO_VIEWS_OUT)/,cce.gds cce.v cce.lef \
+                      $(foreach corner,$(VIEW_CORNERS),cce_$(corner).lib cce_$(corner).spef) \
+                      $(foreach mode,$(ECO_MODES),cce_$(mode).sdc))
+
+handoff-eco: $(ECO_HANDOFF_FILES)
+
+# =============================================================================
+# Pin table
+# =============================================================================
+# From the ECO's final database, which must have been built (make
+# eco-mirror); the target fails without it and builds nothing
+PINS_DB_ECO ?= $(ECO_BUILD)/final.odb
+
+pin-table-eco:
+	$(call pin_table,$(PINS_DB_ECO),doc/pins_eco.rst,$@)

@@ -42,6 +42,13 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
+# The hand-off views add a typical corner (flow/views.tcl, nominal
+# extraction rules). The flow stages keep CORNERS above: VIEW_CORNERS is
+# read by the hand-off targets alone, and each views session sets CORNERS
+# to its one corner.
+export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
+VIEW_CORNERS             = slow typical fast
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

@@ -1,6 +1,12 @@
 # -----------------------------------------------------------------------------
-# views.tcl  Timing model, parasitics and SDC of one corner
+# views.tcl  Timing model and parasitics of one corner
 # -----------------------------------------------------------------------------
+
+foreach name {IN_DB CORNERS MODE VIEWS_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "views: setting $name is missing"
+    }
+}
 
 source flow/setup.tcl
 
@@ -11,6 +17,8 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set corner $::env(CORNERS)
 set out $::env(VIEWS_OUT)
+set mode $::env(MODE)
+set library [expr {[info exists ::env(LIBRARY)] && $::env(LIBRARY) ne "" ? $::env(LIBRARY) : "cce"}]
 file mkdir $out
 
 read_stage
@@ -21,7 +29,7 @@ read_stage
 # The models are timed without the SDC's driving cell, which would be counted
 # into every arc, since a top brings drivers of its own
 set ::clock_tree_built 1
-set file [open constraints/func.sdc]
+set file [open constraints/$mode.sdc]
 set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $file] {}]
 close $file
 set file [file tempfile sdc_copy]
@@ -34,9 +42,10 @@ file delete $sdc_copy
 # Parasitics
 # =============================================================================
 # Sign-off extracts the slow corner with the maximum and the fast corner with
-# the minimum of the kit's rules. The database is not written after this,
-# since extraction drops the router's patches.
-set rc [dict get {slow max fast min} $corner]
+# the minimum of the kit's rules; the typical corner, a view corner only,
+# takes the nominal rules. The database is not written after this, since
+# extraction drops the router's patches.
+set rc [dict get {slow max typical nom fast min} $corner]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 
 define_process_corner -ext_model_index 0 $corner
@@ -48,8 +57,7 @@ report_parasitic_annotation
 # =============================================================================
 # Views
 # =============================================================================
-write_timing_model -library_name cce_$corner $out/cce_$corner.lib
-write_sdc -no_timestamp $out/cce_$corner.sdc
+write_timing_model -library_name ${library}_$corner $out/cce_$corner.lib
 
-puts [format "views: %s setup wns %.3f tns %.3f hold wns %.3f" $corner \
+puts [format "views: %s, mode %s, setup wns %.3f tns %.3f hold wns %.3f" $corner $mode \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]

@@ -15,7 +15,8 @@ diodes), ``make droute`` (detailed route and antenna repair), ``make eco``
 (extraction of the routed wires, one corner a session, and a timing ECO
 that reroutes only the nets it touches),
 ``make final`` (fill, final database, DEF, netlist and GDS) and
-``make handoff`` (abstract LEF, and Liberty, SPEF and SDC for each corner).
+``make handoff`` (GDS, netlist, abstract LEF, Liberty and SPEF for each
+view corner, and SDC for each mode).
 ``make check-floorplan`` and ``make check-flow`` hold the placed database
 to the floorplan and scan targets and to the flow gate, ``make check-clock``
 holds the tree to its insertion and skew limits, and ``make check-scan``
