@@ -88,6 +88,19 @@ reroute_changed $reports/congestion_groute_hold.rpt
 check_placement -verbose
 
 # =============================================================================
+# Final global route
+# =============================================================================
+# On x11 the incremental routes after the repairs left 1,635 overflow where
+# the first route had 277, so the repaired netlist is routed again in full
+# before the guides are written.
+global_route \
+    -critical_nets_percentage 0 \
+    -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $reports/congestion_groute_final.rpt \
+    -allow_congestion \
+    -verbose
+
+# =============================================================================
 # Reports
 # =============================================================================
 estimate_parasitics -global_routing
