@@ -426,6 +426,11 @@ foreach net [dict values $nets] {
 puts "mirror: [dict size $changed] cells new or changed, $removed removed, [dict size $nets] nets to route again"
 global_connect
 global_route -end_incremental -allow_congestion
+
+# The tie cells' padding serves legalization only. The base's antenna
+# repair placed diodes against six of them, which the ECO leaves in place,
+# so the padding is cleared before the placement check.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # =============================================================================

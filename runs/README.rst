@@ -83,6 +83,11 @@ Buffer under gates (x9)      groute     -1.075    -9.000    -0.015     942      
 Inner-net registers (c12)    cts        0.053     0.000     0.048      n/a       n/a      560,176     flow_route_repair.rst
 Inner-net registers (x10)    groute     -0.581    -13.265   -0.108     1,078     n/a      560,176     flow_route_repair.rst
 Repair at groute (x6)        droute     n/a       n/a       n/a        n/a       49       560,176     flow_route_repair.rst
+Covered macros (x11)         groute     -0.125    -6.896    0.051      277       n/a      560,176     flow_groute_causes.rst
+Planned tree, rebuilt (x15)  groute     -3.379    -193.70   -0.531     4,228     n/a      560,176     flow_full_rebuild.rst
+Pins in order (x16)          cts        -0.185    -0.679    0.050      n/a       n/a      560,176     flow_full_rebuild.rst
+Pins in order (x16)          groute     -2.434    -31.326   -0.338     1,087     n/a      560,176     flow_full_rebuild.rst
+Pins in order, cut (x16)     droute     -0.971    -16.300   -1.159     3,625     230,222  560,176     flow_full_rebuild.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
@@ -92,9 +97,11 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of the first sign-off run, met1 in
-blue, met2 in pink, met3 in green and met4 in amber, with the wires laid
-over the SRAMs in the middle of both rows. cce_place.png shows the
+cce_routed.png shows the routed metal of run x16, whose detailed route
+was cut after two iterations and one antenna round, with met1 in blue,
+met2 in pink, met3 in green and met4 in amber. The macros are covered,
+so no wire crosses them, and the upper channels carry the dense vertical
+traffic between the middle channel and the north band. cce_place.png shows the
 detailed placement: the SRAM rows, the north band,
 the upper and lower channels and the middle channel, with the cells of
 each unit in their own colour.

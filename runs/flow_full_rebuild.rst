@@ -97,10 +97,13 @@ Hold delay net guides          n/a               0.038 m (759)
 
 The placement itself routes: the tree stage's added wire, 0.31 m of
 clock and 0.65 m of signal guides, is what pushes the upper row's span
-over its capacity. The signal growth comes with the gate split, since
-every split gate's enable and test enable pins join the enable nets at
-their register groups, and with the detours that the new overflow
-causes. It was not broken down further.
+over its capacity. A second pair of the same probes counted apart the
+nets that reach a clock gate's GATE or SCE pin: they grow from 0.015 m
+(73 nets) to 0.222 m (208 nets), because the tree stage splits the 73
+gates into 1,059 clones at their register groups and the enable and
+test enable nets follow every clone. The other signal nets grow from
+5.506 m to 5.948 m with the repair's buffers and the detours that the
+new overflow causes, which were not told apart.
 
 Two tree-stage variants were run on the same placement and judged by
 the same global route.
@@ -175,4 +178,63 @@ the plan is kept.
 
 x16 went to the detailed route with the full route's overflow of 3,625,
 against the rule of starting only at zero, to give a routed database for
-the mirrored-stepping ECO and the hand-off views.
+the mirrored-stepping ECO and the hand-off views. With 10 iterations
+allowed (``make droute DROUTE_END_ITER=10``) each iteration took about
+10.5 minutes on 11 threads, and the count fell slowly:
+
+=========  ==========  ============
+Iteration  Violations  Elapsed
+=========  ==========  ============
+0          128,479     10 min 37 s
+1          99,159      10 min 17 s
+2          94,358      10 min 44 s
+=========  ==========  ============
+
+The route was stopped in iteration 3, because ten iterations and the
+antenna rounds would not have left time for the stages after it in this
+session, and 5% a round does not converge. For the routed database, the
+hand-off views and the ECO, the flow was run again from the global route
+with one iteration and one antenna round (``make final
+DROUTE_END_ITER=1 DROUTE_ANTENNA_ROUNDS=1 ROUTE_CORES=14 NUM_CORES=14``),
+so every figure of that database comes from a route that was cut short
+on purpose.
+
+The cut route took 40 minutes on 14 threads. The antenna round after
+it rerouted the design, and its router's count rose from 99,159 to
+230,222 violations:
+
+=====================================  ==============================
+Figure of the cut route (x16)          Value
+=====================================  ==============================
+Router violations, last iteration      230,222
+Antenna nets after the round           65 (81 pins)
+Wire, met1 / met2 / met3 / met4        1.469 / 1.216 / 0.804 / 0.254 m
+Setup / hold at ss, guide parasitics   -0.971 / -1.159 ns
+Hold at ff, guide parasitics           -0.643 ns
+=====================================  ==============================
+
+The router's marker report (capped at 10,000 markers a type) puts
+15,490 of its 20,736 markers in the middle channel, 3,459 in the band
+and 1,437 in the upper row's span, and 16,197 on met1, as on x11.
+
+7 Stages after the route
+========================
+
+The timing ECO stage (eco) was not run on the cut route: its own
+detailed route reroutes every net with a violation, and would have
+taken the time of the stages below. final.tcl was run by hand on the
+routed database, and the GDS, the hand-off views (one session a
+corner) and both mode SDCs were written from its result with the
+commands of the Makefile's recipes. The stages downstream of the route
+ran without an error, and took minutes each:
+
+====================================  =========================================
+Stage or check                        Result on x16's cut route
+====================================  =========================================
+final (fill, DEF, netlist)            42,906 decaps and 30,783 fill cells
+views, slow / typical / fast          setup -1.063 / 2.936 / 4.204 ns,
+                                      hold -0.832 / -0.572 / -0.349 ns
+check-clock, extracted slow SPEF      insertion 5.004 ns, skew 1.986 ns (fail)
+check-scan on final.v                 SCAN SHIFT PASS (nine chains, 59 s)
+check-reset                           pass
+====================================  =========================================
