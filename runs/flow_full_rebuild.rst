@@ -238,3 +238,37 @@ check-clock, extracted slow SPEF      insertion 5.004 ns, skew 1.986 ns (fail)
 check-scan on final.v                 SCAN SHIFT PASS (nine chains, 59 s)
 check-reset                           pass
 ====================================  =========================================
+
+8 Mirrored-stepping ECO on x16
+==============================
+
+The ECO script ran on x16's final database, with the base's extracted
+slow and fast SPEF, and the detailed route settings of the cut base
+route. It removed 73,689 fill and decap cells, moved the 69 sym_* pins
+625.60 um east (x 2,164.39 to 2,289.79 um on met2), and moved 68 port
+flops and 94 buffers under them. Its own estimates, in mode func_eco at
+ss:
+
+==========================  ==========  ==========  ==========  ==========
+Slack (ns)                  all         sym         sym_ready   port
+                                        outputs                 flops
+==========================  ==========  ==========  ==========  ==========
+Base, setup                 -1.540      1.443       -1.540      -0.390
+Pins and flops moved        -1.373      3.198       -1.373      0.468
+After the local repair      -6.501      -6.501      -1.232      -1.656
+==========================  ==========  ==========  ==========  ==========
+
+The repair left 559 cells new or changed and 803 nets to route again.
+The figures after the repair are taken before the new cells are
+legalized, so the -6.501 ns of the outputs may come from buffers that
+are not yet at their places; this was not examined.
+
+The first try stopped at the placement check (DPL-0033): six tie cells
+of the SRAM wrappers have antenna diodes of the base's route against
+them, inside the tie cells' padding, which the ECO does not move. The
+script now clears that padding before the check. The second try routed
+the changed nets (188,771 and 169,720 router violations after its two
+iterations, the base's faults included) and then stopped in its antenna
+round: after the diodes went in, the detailed router refused the guides
+(``[ERROR DRT-0352] Input route guides are congested``). The third try
+ran with no antenna round (``DROUTE_ANTENNA_ROUNDS=0``).
