@@ -272,3 +272,23 @@ iterations, the base's faults included) and then stopped in its antenna
 round: after the diodes went in, the detailed router refused the guides
 (``[ERROR DRT-0352] Input route guides are congested``). The third try
 ran with no antenna round (``DROUTE_ANTENNA_ROUNDS=0``).
+
+The third try ended in 29 minutes on 14 threads. Its router left
+169,720 violations after two iterations (most of them the base's), and
+scripts/eco_count.tcl counted the changes against the base:
+
+===========  ======
+Change       Cells
+===========  ======
+Added        295
+Removed      0
+Resized      153
+Moved        254
+Total        559
+===========  ======
+
+The sym_* pins stand at x 2,164.53 um (sym_valid) to 2,289.65 um
+(sym_user), in their base order. A comparison of the position columns
+of the two generated pin tables (doc/pins_base.rst and
+doc/pins_eco.rst) shows that no other pin moved.
+
