@@ -292,3 +292,28 @@ The sym_* pins stand at x 2,164.53 um (sym_valid) to 2,289.65 um
 of the two generated pin tables (doc/pins_base.rst and
 doc/pins_eco.rst) shows that no other pin moved.
 
+
+The ECO revision's sign-off (signoff/cce_eco.toml) passes frozen (the
+tree, macros, grid and every pin but the sym_* pins unchanged), equiv,
+placement and the other checks that do not read the routing, and fails
+on the relocated port flops' clock:
+
+=======================================  ====================================
+Item, mode func_eco                      Figure
+=======================================  ====================================
+Clock pin slew at tt                     6,314.7 ps at u_sym_queue/data[34]
+                                         (68 pins over 150 ps)
+Port-register skew at ss                 4.460 ns (56 of 162 port registers)
+Output setup at ss                       -13.859 ns (sym_data[32])
+Setup at ss                              -8.069 ns (117 endpoints)
+Hold at ss                               -1.268 ns (184 endpoints)
+=======================================  ====================================
+
+The frozen tree keeps every relocated flop on its base leaf, and the
+base placed the symbol port flops near their base pins, since the
+placement fences are nominal (runs/flow_groute_causes.rst Section 8).
+Moved 625 um east, the flops pull their leaf nets across the band: the
+clock reaches data[34] at 8.095 ns against a mean of 3.634 ns. The plan
+requires the base to place these flops east of their pins, on leaves
+of their own, toward the reserved pin site; until the base does so,
+the ECO cannot meet its budgets within the frozen tree.
