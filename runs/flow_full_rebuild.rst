@@ -317,3 +317,11 @@ clock reaches data[34] at 8.095 ns against a mean of 3.634 ns. The plan
 requires the base to place these flops east of their pins, on leaves
 of their own, toward the reserved pin site; until the base does so,
 the ECO cannot meet its budgets within the frozen tree.
+
+The ECO's LVS found 3,084 shorts (3,097 in the base) and 41,849 places
+where a wire touches the inner met1 of a 2 KB SRAM, the first at
+(1,066.55, 1,020.61) um inside u_smp_o0, against 5,706 at the macros'
+edges in the base. The ECO database keeps the 28 cover obstructions of
+the macro stage (seven macros, met1 to met4), so the cause of these
+wires was not found in this session.
+
