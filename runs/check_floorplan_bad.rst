@@ -37,3 +37,19 @@ inside the keep-out as well.
 The utilization, density and scan items were not driven to failure on this
 copy. They were seen to fail on the unplaced power grid database, where
 2,667 plain flops were reported before ``scan_replace``.
+
+4 Symbol port flops
+-------------------
+
+The symbol port flop item was added with the placement group that fences
+those flops. It was first run on the detailed placement of run x16, built
+before the group, whose symbol fence was a region that the global placer
+does not hold. The item failed there as it must:
+
+.. code-block:: text
+
+   FAIL  symbol flops: u_out_format/u_sym_queue/data\[0\]$_DFF_P_ behind sym_data[0] at (1331.6, 1314.3), not east of x 1664.2 in the band above y 1229.0
+   ...
+   FAIL  symbol flops: 54 more outside the band east of the symbol pins
+
+59 of the 68 flops stood west of the east end of the symbol pins.

@@ -259,6 +259,81 @@ if {[llength $north]} {
 }
 
 # =============================================================================
+# Symbol port flops
+# =============================================================================
+# The flops behind the sym_* outputs stand east of the symbol pins, in the
+# north band above the upper macro row, toward the pin site of the mirrored
+# stepping. Each output is followed back through its buffers to its flop.
+proc output_flop {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return $driver
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return NULL
+        }
+        set net $next
+    }
+    return NULL
+}
+set band_y0 0.0
+foreach inst [dict get $rows upper] {
+    set band_y0 [expr {max($band_y0, [lindex [to_microns $block [$inst getBBox]] 3])}]
+}
+set symbol_x1 0.0
+set symbol_outputs {}
+foreach bterm [$block getBTerms] {
+    if {![string match sym_* [$bterm getName]]} continue
+    lassign [to_microns $block [[lindex [$bterm getBPins] 0] getBBox]] - - pin_x1
+    set symbol_x1 [expr {max($symbol_x1, $pin_x1)}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend symbol_outputs $bterm
+    }
+}
+set symbol_flops 0
+set symbol_west 0
+foreach bterm $symbol_outputs {
+    set flop [output_flop [$bterm getNet]]
+    if {$flop eq "NULL"} {
+        fail "symbol flops: no flop found behind [$bterm getName]"
+        continue
+    }
+    incr symbol_flops
+    lassign [to_microns $block [$flop getBBox]] x0 y0
+    if {$x0 < $symbol_x1 - $tolerance || $y0 < $band_y0 - $tolerance} {
+        incr symbol_west
+        if {$symbol_west <= 5} {
+            fail [format "symbol flops: %s behind %s at (%.1f, %.1f), not east of x %.1f in the band above y %.1f" \
+                [$flop getName] [$bterm getName] $x0 $y0 $symbol_x1 $band_y0]
+        }
+    }
+}
+if {$symbol_west > 5} {
+    fail "symbol flops: [expr {$symbol_west - 5}] more outside the band east of the symbol pins"
+}
+if {[llength $symbol_outputs] == 0} {
+    fail "symbol flops: no sym_* output"
+} elseif {$symbol_west == 0} {
+    pass [format "symbol flops: %d behind %d sym_* outputs, all in the band east of x %.1f" \
+        $symbol_flops [llength $symbol_outputs] $symbol_x1]
+}
+
+# =============================================================================
 # Routing layers
 # =============================================================================
 if {$::env(MIN_ROUTING_LAYER) ne "met1" || $::env(MAX_ROUTING_LAYER) ne "met4"} {
