@@ -82,7 +82,7 @@ floorplan: $(FLOW_BUILD)/6_pdn.odb
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(WEST_END_WIDTH) $(WEST_END_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN)))
+$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(WEST_END_WIDTH) $(WEST_END_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN) $(MACRO_HALO)))
 $(eval $(call stage,dplace,$(FLOW_BUILD)/7_gplace.odb,8_dplace.odb,$(FLOW_SDC),$(SETUP_SLACK_MARGIN)))
 
 # report MODE
@@ -104,7 +104,7 @@ dplace: $(FLOW_BUILD)/reports/timing_func.rpt $(FLOW_BUILD)/reports/timing_shift
 # -----------------------------------------------------------------------------
 # Clock tree and global route
 # -----------------------------------------------------------------------------
-$(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC) flow/scan_restitch.tcl,$(GATE_CELL) $(GATE_SINKS_MAX) $(GATE_SPAN_MAX) $(GATE_BUFFER_CELL) $(CTS_ARGS) $(REGISTER_DELAY_CELL) $(LEAF_SINKS_MAX) $(LEAF_SPAN_MAX) $(TAP_LEAVES_MAX) $(TAP_SPAN_MAX) $(TRUNK_TAPS_MAX) $(TRUNK_SPAN_MAX) $(TRUNK_LENGTH_MAX) $(CLOCK_WINDOW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)))
+$(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC) flow/scan_restitch.tcl,$(GATE_CELL) $(GATE_SINKS_MAX) $(GATE_SPAN_MAX) $(GATE_BUFFER_CELL) $(CTS_ARGS) $(REGISTER_DELAY_CELL) $(LEAF_SINKS_MAX) $(LEAF_SPAN_MAX) $(TAP_LEAVES_MAX) $(TAP_SPAN_MAX) $(TRUNK_TAPS_MAX) $(TRUNK_SPAN_MAX) $(TRUNK_LENGTH_MAX) $(CLOCK_WINDOW) $(SCAN_RESTITCH) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)))
 $(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC),$(GRT_LAYER_ADJUST) $(GRT_ITERATIONS) $(ANTENNA_MARGIN)))
 
 cts: $(FLOW_BUILD)/9_cts.odb
@@ -291,18 +291,24 @@ test:
 # -----------------------------------------------------------------------------
 # Every check of the command, then the project's own checks on the same
 # layout. Each runs even when an earlier one fails, and the target fails at
-# the end if any did.
-SIGNOFF_OUT = build/signoff/cce
+# the end if any did. The base's sign-off runs beside the project's checks
+# and the mirrored-stepping ECO, which need only the base's final database
+# and views, and its output is printed when it ends. SIGNOFF_ARGS passes
+# options to both sign-off runs (--record renews runs/signoff.csv).
+SIGNOFF_OUT  = build/signoff/cce
+SIGNOFF_ARGS ?=
 
 signoff: final handoff
-	@status=0; \
-	signoff run signoff/cce.toml || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/cce.toml $(SIGNOFF_ARGS) >build/signoff/cce.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(VIEWS_OUT)/cce_slow.spef || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory eco-mirror || status=1; \
-	signoff run signoff/cce_eco.toml || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/cce.log; \
+	signoff run signoff/cce_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -115,6 +115,10 @@ export TRUNK_TAPS_MAX      = 3
 export TRUNK_SPAN_MAX      = 500
 export TRUNK_LENGTH_MAX    = 1400
 export CLOCK_WINDOW        = 0.30
+# Scan chains restitched by clock leaf after the tree (flow/scan_restitch.tcl):
+# off, since on run x16 it saved 7 of 902 hold buffers and raised the first
+# global route's overflow from 693 to 1,087
+export SCAN_RESTITCH       = 0
 
 # -----------------------------------------------------------------------------
 # Timing
@@ -139,11 +143,22 @@ export ANTENNA_MARGIN     = 30
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-export DROUTE_END_ITER       = 64
-export DROUTE_ANTENNA_ROUNDS = 3
+# Bounded so that make signoff, both revisions from an empty folder, ends
+# within five hours. With x16's global route overflow of 3,625 each
+# iteration took about 9 minutes on 14 threads and the count fell by 23%,
+# then 5% (128,479, 99,159, 94,358), and its antenna round rerouted the design
+# and raised the count from 99,159 to 230,222. The base's detailed route,
+# the timing ECO's and the mirrored stepping's each run iterations 0 and 1;
+# antennas are repaired on the global route (groute stage). Raise both once
+# the global route reaches zero overflow and the route can converge.
+export DROUTE_END_ITER       = 1
+export DROUTE_ANTENNA_ROUNDS = 0
+# The mirrored-stepping ECO routes its changed nets once, without antenna
+# rounds (eco/mirror.tcl gives the reason)
+export ECO_ANTENNA_ROUNDS    = 0
 # Router markers every few iterations, so that a stopped route can be read
 export DROUTE_REPORT_STEP    = 5
 # Pinned, so that a rebuild repeats the layout of the same thread count.
-# The detailed router and the ECO leave four of the machine's 15 cores free.
+# The routing stages take 14 of the machine's 15 cores.
 export NUM_CORES          = 7
-export ROUTE_CORES        = 11
+export ROUTE_CORES        = 14

@@ -618,8 +618,13 @@ puts "cts: core_clk tree cells $masters"
 # Scan chains by clock leaf
 # =============================================================================
 # The chains were stitched by placement before the tree existed, and a
-# link between far-apart leaves needs hold buffers
-source flow/scan_restitch.tcl
+# link between far-apart leaves needs hold buffers. Restitching by leaf is
+# a setting: on run x16 it cut links across leaves from 5,361 to 1,724 but
+# saved 7 of 902 hold buffers, and raised the first global route's overflow
+# from 693 to 1,087 with its longer scan wires.
+if {$::env(SCAN_RESTITCH)} {
+    source flow/scan_restitch.tcl
+}
 
 # =============================================================================
 # Budgets on the built tree and repair
