@@ -232,12 +232,19 @@ puts [format "mirror: %d symbol pins moved east by %.2f um to x %.2f to %.2f on 
 # =============================================================================
 # Moves
 # =============================================================================
-# Each cell goes under its pin in its own row, and legalization finds it a
-# free site. A fence that held a flop east of the old pins would pull it
-# back, so the moved cells leave their groups and regions.
+# The port flops stay where the base placed them, in the symbol fence east
+# of the old pins and toward the new ones, on the clock leaves of their own
+# that the frozen tree gives them. Moved, they would drag those leaf nets
+# along: on run x16, whose fence held no flop, the moved flops' leaves
+# reached 6.3 ns of clock pin slew. Each buffer of a symbol output or of
+# sym_ready goes under its pin in its own row, and legalization finds it a
+# free site; repair then buffers the longer nets between the flops and the
+# buffers.
 set core [$block getCoreArea]
+set relocated [dict create]
 foreach move $moves {
     lassign $move inst name
+    if {[[$inst getMaster] isSequential]} continue
     set group [$inst getGroup]
     if {$group ne "NULL"} {
         $group removeInst $inst
@@ -250,7 +257,9 @@ foreach move $moves {
     lassign [$inst getLocation] - y
     set x [expr {[dict get $pin_x $name] - $width / 2}]
     $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] $y
+    dict set relocated [$inst getName] $inst
 }
+puts "mirror: [dict size $relocated] buffers moved under their pins, [llength $flops] port flops kept in place"
 
 # Only the named cells move; every other placed cell is held
 proc legalize {block free} {
@@ -266,7 +275,7 @@ proc legalize {block free} {
         $inst setPlacementStatus PLACED
     }
 }
-legalize $block $moved
+legalize $block $relocated
 global_route -end_incremental -allow_congestion
 
 # A copy of a SPEF without the named nets, in a temporary file
@@ -371,7 +380,6 @@ repair_design -slew_margin 10 -cap_margin 10
 # refuses (ODB-0373), and buffer removal crashed (signal 11 in UnbufferMove)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-report_symbol_slack "repaired" $flops
 
 foreach inst $held_insts {
     $inst setDoNotTouch 0
@@ -427,6 +435,23 @@ puts "mirror: [dict size $changed] cells new or changed, $removed removed, [dict
 global_connect
 global_route -end_incremental -allow_congestion
 
+# Slack once the new and resized cells stand at their legal sites, on the
+# new global routes of the changed nets
+set rerouted [dict create]
+foreach name [dict keys $nets] {
+    dict set rerouted [string map {\\ {}} $name] 1
+}
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    set name BASE_SPEF_[string toupper $corner]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set copy [spef_without $::env($name) $rerouted]
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
+}
+report_symbol_slack "repaired and legalized" $flops
+
 # The tie cells' padding serves legalization only. The base's antenna
 # repair placed diodes against six of them, which the ECO leaves in place,
 # so the padding is cleared before the placement check.
@@ -436,7 +461,10 @@ check_placement -verbose
 # =============================================================================
 # Detailed route of the changed nets
 # =============================================================================
-route_with_antennas mirror
+# The ECO's own antenna rounds: on run x16 the first round's route stopped
+# with DRT-0352 (route guides congested) once the diodes stood in the cut
+# base route, so the ECO routes once and the antenna check reports the rest
+route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS)
 
 report_design_area
 write_stage

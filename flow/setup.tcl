@@ -53,9 +53,9 @@ proc write_stage {} {
 }
 
 # Detailed route, then diodes on the nets that still break the ratio and a
-# repair route, for at most DROUTE_ANTENNA_ROUNDS rounds. Reports go beside
-# the output database, named by PREFIX.
-proc route_with_antennas {prefix} {
+# repair route, for at most ROUNDS rounds. Reports go beside the output
+# database, named by PREFIX.
+proc route_with_antennas {prefix rounds} {
     set reports [file dirname $::env(OUT_DB)]/reports
     file mkdir $reports
     set route_args [list \
@@ -64,7 +64,7 @@ proc route_with_antennas {prefix} {
         -drc_report_iter_step $::env(DROUTE_REPORT_STEP) \
         -verbose 1]
     detailed_route {*}$route_args
-    for {set round 1} {$round <= $::env(DROUTE_ANTENNA_ROUNDS)} {incr round} {
+    for {set round 1} {$round <= $rounds} {incr round} {
         if {![check_antennas]} break
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
         global_connect
