@@ -261,6 +261,13 @@ foreach move $moves {
 }
 puts "mirror: [dict size $relocated] buffers moved under their pins, [llength $flops] port flops kept in place"
 
+# From here on the moved cells are the relocated buffers alone: the kept
+# flops' other nets (data inputs, clock leaves) keep their base wires and
+# parasitics, and repair leaves them alone. On x16 a kept flop's data net
+# carried diodes of the base's antenna round that its global route did not
+# reach, and repair stopped on it (RSZ-0074).
+set moved $relocated
+
 # Only the named cells move; every other placed cell is held
 proc legalize {block free} {
     set held {}

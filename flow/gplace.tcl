@@ -69,10 +69,17 @@ fence $block sample_region \
     [list [list $west_x0 $upper_y0 $west_x1 $band_y0] [list $core_x0 $band_y0 $band_x_split $core_y1]] \
     {u_sample_buffer}
 
-# The symbol port flops stand in the band east of the symbol pins, toward
-# the pin site of the mirrored stepping, and the rest of the formatter keeps
-# west of them so the east end of the band stays free. Their fence is made
-# after global placement (below).
+# The symbol port flops are meant to stand in the band east of the symbol
+# pins, toward the pin site of the mirrored stepping, and the rest of the
+# formatter west of them so the east end of the band stays free. Neither
+# placer holds them there: the global placer ignores a region (run x13), as
+# a placement group the fence made it diverge (GPL-0305: it counts all
+# 82,390 um2 of fixed taps against the 13,530 um2 region), and flops moved
+# into the fence after placement pulled the symbol queue's wires east
+# across the band and raised the first global route's overflow from 693 to
+# 12,080 (runs/flow_symbol_fence.rst). The region stays nominal: it names
+# the flops for the tree stage, which gives them leaves of their own, and
+# the mirrored-stepping ECO leaves them where they are.
 set symbol_x1 0.0
 set symbol_flops {}
 foreach bterm [$block getBTerms] {
@@ -86,6 +93,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 set symbol_x2 [expr {$symbol_x1 + $::env(SYMBOL_FLOP_SPAN)}]
+set region [odb::dbRegion_create $block symbol_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($symbol_x1 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    [expr {round($symbol_x2 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+foreach inst $symbol_flops {
+    $region addInst $inst
+}
+puts "gplace: [llength $symbol_flops] symbol port flops east of x [format %.1f $symbol_x1]"
 
 fence $block output_region \
     [list [list $east_x0 $upper_y0 $east_x1 $band_y0] [list $band_x_split $band_y0 $symbol_x1 $core_y1]] \
@@ -117,37 +132,6 @@ global_placement \
     -timing_driven \
     -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $west_end
-
-# =============================================================================
-# Symbol port flops
-# =============================================================================
-# The global placer does not hold cells to a region (run x13: 61 of the 68
-# flops outside it), and held as a placement group the fence failed both
-# ways: the placer counts every fixed cell of the core, 82,390 um2 of taps,
-# against each group's region, so this 13,530 um2 fence came out at -2.4%
-# utilization and the placer diverged (GPL-0305); and a group made after
-# global placement is exclusive in the detailed placer, which pushed the
-# band's other cells up to 690 um away and raised the first global route's
-# overflow to 113,438. Each flop is therefore brought from where the global
-# placer put it to the nearest place inside the fence, and legalization
-# leaves it there. The region names the flops for the tree stage.
-set region [odb::dbRegion_create $block symbol_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($symbol_x1 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-    [expr {round($symbol_x2 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set fence_x0 [expr {round($symbol_x1 * $dbu)}]
-set fence_y0 [expr {round(($band_y0 + $::env(MACRO_HALO)) * $dbu)}]
-set fence_x1 [expr {round($symbol_x2 * $dbu)}]
-set fence_y1 [expr {round($core_y1 * $dbu)}]
-foreach inst $symbol_flops {
-    $region addInst $inst
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set x [expr {min(max($x, $fence_x0), $fence_x1 - [$master getWidth])}]
-    set y [expr {min(max($y, $fence_y0), $fence_y1 - [$master getHeight])}]
-    $inst setLocation $x $y
-}
-puts "gplace: [llength $symbol_flops] symbol port flops brought into x [format %.1f $symbol_x1] to [format %.1f $symbol_x2]"
 
 # =============================================================================
 # Scan chains
