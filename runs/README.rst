@@ -33,7 +33,8 @@ Hold is the ff_n40C_1v95 figure before the clock tree and its repair.
 The cts and groute rows are timed on propagated clocks with the flow SDC
 (func with the scan pins free): cts after its repair on placement
 parasitics, groute on global route parasitics, with hold at the worse
-corner. The droute row is timed on its global route guides, and the
+corner; a "first route" row gives only the overflow of the groute stage's
+first global route, before its repairs. The droute row is timed on its global route guides, and the
 sign-off row is the command's, on extracted parasitics. DRC is the
 router's marker count on the droute row and the kit deck's on the
 sign-off row. The rows from "Scan" on come from commits c002cfe, 41ae85c
@@ -88,6 +89,11 @@ Planned tree, rebuilt (x15)  groute     -3.379    -193.70   -0.531     4,228    
 Pins in order (x16)          cts        -0.185    -0.679    0.050      n/a       n/a      560,176     flow_full_rebuild.rst
 Pins in order (x16)          groute     -2.434    -31.326   -0.338     1,087     n/a      560,176     flow_full_rebuild.rst
 Pins in order, cut (x16)     droute     -0.971    -16.300   -1.159     3,625     230,222  560,176     flow_full_rebuild.rst
+Fence group, first route     groute     n/a       n/a       n/a        113,438   n/a      560,176     flow_symbol_fence.rst
+Flops moved in (t3)          cts        -0.040    -0.096    0.052      n/a       n/a      560,176     flow_symbol_fence.rst
+Flops moved in, first route  groute     n/a       n/a       n/a        12,080    n/a      560,176     flow_symbol_fence.rst
+48 sinks a gate (t4)         cts        0.030     0.000     0.053      n/a       n/a      560,176     flow_symbol_fence.rst
+48 sinks, first route        groute     n/a       n/a       n/a        11,881    n/a      560,176     flow_symbol_fence.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
