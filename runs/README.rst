@@ -35,7 +35,8 @@ The cts and groute rows are timed on propagated clocks with the flow SDC
 parasitics, groute on global route parasitics, with hold at the worse
 corner; a "first route" row gives only the overflow of the groute stage's
 first global route, before its repairs. The droute row is timed on its global route guides, and the
-sign-off row is the command's, on extracted parasitics. DRC is the
+sign-off row is the command's, on extracted parasitics (the mirrored
+stepping's row gives mode func_eco's worst slack, an output's). DRC is the
 router's marker count on the droute row and the kit deck's on the
 sign-off row. The rows from "Scan" on come from commits c002cfe, 41ae85c
 and 0f06a56. Area is
@@ -94,6 +95,11 @@ Flops moved in (t3)          cts        -0.040    -0.096    0.052      n/a      
 Flops moved in, first route  groute     n/a       n/a       n/a        12,080    n/a      560,176     flow_symbol_fence.rst
 48 sinks a gate (t4)         cts        0.030     0.000     0.053      n/a       n/a      560,176     flow_symbol_fence.rst
 48 sinks, first route        groute     n/a       n/a       n/a        11,881    n/a      560,176     flow_symbol_fence.rst
+Release (r1)                 cts        -0.159    -0.578    0.050      n/a       n/a      560,176     flow_release.rst
+Release (r1)                 groute     -3.418    -1213.1   -0.199     3,521     n/a      560,176     flow_release.rst
+Release, cut (r1)            droute     -2.963    -57.704   -0.559     3,521     98,131   560,176     flow_release.rst
+Release, timing ECO (r1)     sign-off   -6.590    n/a       -0.028     n/a       21,206   560,176     flow_release.rst
+Release, mirrored (r1)       sign-off   -10.474   n/a       -0.045     n/a       26,101   560,176     flow_release.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
@@ -103,11 +109,12 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of run x16, whose detailed route
-was cut after two iterations and one antenna round, with met1 in blue,
-met2 in pink, met3 in green and met4 in amber. The macros are covered,
-so no wire crosses them, and the upper channels carry the dense vertical
-traffic between the middle channel and the north band. cce_place.png shows the
+cce_routed.png shows the routed metal of release run r1, whose detailed
+route was cut after two iterations, with met1 in blue, met2 in pink, met3
+in green and met4 in amber. The macros are covered, so the router keeps
+its wires off them but for the faults of the cut route, and the upper
+channels carry the dense vertical traffic between the middle channel and
+the north band. cce_place.png shows the
 detailed placement: the SRAM rows, the north band,
 the upper and lower channels and the middle channel, with the cells of
 each unit in their own colour.
