@@ -7,8 +7,9 @@ Release run: make signoff from a clean checkout
 
 Commit 160483f was cloned into an empty folder, its build folder linked
 to an empty folder under /var/cache, and ``make signoff
-SIGNOFF_ARGS=--record`` was run once, alone on the machine but for a CI
-rehearsal during its first 14 minutes. It built the base from synthesis
+SIGNOFF_ARGS=--record`` was run once. During its first 20 minutes a CI
+rehearsal (7 threads) and the end of an ECO script test (4 threads) ran
+beside it; after that it ran alone. It built the base from synthesis
 to GDS (timing ECO stage included), wrote the base's hand-off views, ran
 the base's sign-off beside the project's checks and the mirrored-stepping
 ECO, and then the ECO's sign-off. ``--record`` wrote runs/signoff.csv,
