@@ -92,7 +92,11 @@ Power at ss, workload          133.2 mW (estimate)
 The worst setup path starts at u_sequencer/st_ad[6] and reaches both
 correlator lanes through wire10717, a clkbuf_1 that repair placed for a
 long wire and that now drives 0.53 pF at 9.75 ns of slew at ss after the
-timing ECO's reroute. The next 74 endpoints are on the same net. The
+timing ECO's reroute. The next 74 endpoints are on the same net. wire10717 stands at
+(852.8, 606.6) um in the middle channel and drives net10707 down into the
+lower channel between u_dec0 and u_dec1 (u_corr_lane1/place6536 at
+1,059.4, 299.2 um) and to place6539 below it: 3,236 um of route guides for
+a span of about 510 um, a detour through that channel's congestion. The
 timing ECO stage repairs on the extracted wires and then routes its
 changed nets again, so a net that detours in that route is not repaired
 again.
