@@ -82,7 +82,7 @@ floorplan: $(FLOW_BUILD)/6_pdn.odb
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(WEST_END_WIDTH) $(WEST_END_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN) $(MACRO_HALO)))
+$(eval $(call stage,gplace,$(FLOW_BUILD)/6_pdn.odb,7_gplace.odb,$(FLOW_SDC) flow/scan_chains.tcl,$(PLACE_DENSITY) $(WEST_END_WIDTH) $(WEST_END_DENSITY) $(BAND_WEST_DENSITY) $(BAND_EAST_DENSITY) $(UPPER_CHANNEL_DENSITY) $(MIDDLE_DENSITY_MAX) $(SYMBOL_FLOP_SPAN) $(MACRO_HALO)))
 $(eval $(call stage,dplace,$(FLOW_BUILD)/7_gplace.odb,8_dplace.odb,$(FLOW_SDC),$(SETUP_SLACK_MARGIN)))
 
 # report MODE
@@ -136,7 +136,7 @@ $(eval $(call extract,fast))
 export SPEF_SLOW = $(FLOW_BUILD)/11_droute_slow.spef
 export SPEF_FAST = $(FLOW_BUILD)/11_droute_fast.spef
 
-$(eval $(call stage,eco,$(FLOW_BUILD)/11_droute.odb,12_eco.odb,$(FLOW_SDC) $(SPEF_SLOW) $(SPEF_FAST),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_DELAY_CELL) $(HOLD_DELAY_SETUP_MIN) $(DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(DROUTE_REPORT_STEP) $(ANTENNA_MARGIN) $(ROUTE_CORES)))
+$(eval $(call stage,eco,$(FLOW_BUILD)/11_droute.odb,12_eco.odb,$(FLOW_SDC) $(SPEF_SLOW) $(SPEF_FAST),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_DELAY_CELL) $(HOLD_DELAY_SETUP_MIN) $(ECO_DROUTE_END_ITER) $(DROUTE_ANTENNA_ROUNDS) $(DROUTE_REPORT_STEP) $(ANTENNA_MARGIN) $(ROUTE_CORES)))
 
 eco: $(FLOW_BUILD)/12_eco.odb
 

@@ -471,7 +471,7 @@ check_placement -verbose
 # The ECO's own antenna rounds: on run x16 the first round's route stopped
 # with DRT-0352 (route guides congested) once the diodes stood in the cut
 # base route, so the ECO routes once and the antenna check reports the rest
-route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS)
+route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS) $::env(ECO_DROUTE_END_ITER)
 
 report_design_area
 write_stage

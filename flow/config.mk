@@ -85,6 +85,13 @@ export MIDDLE_DENSITY_MAX = 0.65
 export PLACE_DENSITY      = 0.65
 export WEST_END_WIDTH     = 300
 export WEST_END_DENSITY   = 0.45
+# Densities that the global placer keeps to in each half of the north band
+# and in the upper channels (flow/gplace.tcl), below PLACE_DENSITY since the
+# tree, the port buffers, the repairs and the diodes that come later stand
+# there too; a value of 1 sets no limit
+export BAND_WEST_DENSITY  = 1
+export BAND_EAST_DENSITY  = 0.48
+export UPPER_CHANNEL_DENSITY = 0.48
 export MIN_ROUTING_LAYER  = met1
 export MAX_ROUTING_LAYER  = met4
 
@@ -147,12 +154,17 @@ export ANTENNA_MARGIN     = 30
 # within five hours. With x16's global route overflow of 3,625 each
 # iteration took about 9 minutes on 14 threads and the count fell by 23%,
 # then 5% (128,479, 99,159, 94,358), and its antenna round rerouted the design
-# and raised the count from 99,159 to 230,222. The base's detailed route,
-# the timing ECO's and the mirrored stepping's each run iterations 0 and 1;
-# antennas are repaired on the global route (groute stage). Raise both once
-# the global route reaches zero overflow and the route can converge.
-export DROUTE_END_ITER       = 1
-export DROUTE_ANTENNA_ROUNDS = 0
+# and raised the count from 99,159 to 230,222. With the density limits of
+# the gplace stage the final global route overflowed by 225 on trial tB
+# (3,521 on r1), so the base's route runs up to iteration 9, ten
+# iterations, the bound after which an unfinished route is stopped and its
+# markers read. Antenna rounds run only on a route that ended without
+# markers (route_with_antennas in flow/setup.tcl). The timing ECO's route
+# and the mirrored stepping's start from the base's wires and run up to
+# ECO_DROUTE_END_ITER.
+export DROUTE_END_ITER       = 9
+export DROUTE_ANTENNA_ROUNDS = 2
+export ECO_DROUTE_END_ITER   = 2
 # The mirrored-stepping ECO routes its changed nets once, without antenna
 # rounds (eco/mirror.tcl gives the reason)
 export ECO_ANTENNA_ROUNDS    = 0

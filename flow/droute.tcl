@@ -19,7 +19,7 @@ if {![grt::have_routes]} {
 # =============================================================================
 # Detailed route
 # =============================================================================
-route_with_antennas droute $::env(DROUTE_ANTENNA_ROUNDS)
+route_with_antennas droute $::env(DROUTE_ANTENNA_ROUNDS) $::env(DROUTE_END_ITER)
 
 # =============================================================================
 # Reports

@@ -148,7 +148,7 @@ check_placement -verbose
 # =============================================================================
 # Detailed route of the changed nets
 # =============================================================================
-route_with_antennas eco $::env(DROUTE_ANTENNA_ROUNDS)
+route_with_antennas eco $::env(DROUTE_ANTENNA_ROUNDS) $::env(ECO_DROUTE_END_ITER)
 
 report_design_area
 write_stage

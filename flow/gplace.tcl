@@ -107,17 +107,45 @@ fence $block output_region \
     {u_out_format}
 
 # =============================================================================
-# West end
+# Density limits
 # =============================================================================
-# The ring, its crossings and the west end of the solver packed the corner
-# beside the ring and scan pins to 66%, and global route overflowed there
-# and over u_pilot. A partial blockage holds the placer below
-# WEST_END_DENSITY there, and is removed before legalization.
+# Partial blockages hold the placer below a density in the west end of the
+# middle channel, in each half of the north band and in the two upper
+# channels, and are removed before legalization.
+# - West end: the ring, its crossings and the west end of the solver packed
+#   the corner beside the ring and scan pins to 66%, and global route
+#   overflowed there and over u_pilot.
+# - North band and upper channels: on release run r1 the tree, the port
+#   buffers, the repairs and the diodes raised the band's east half from
+#   55% after global placement to 76% at global route (14,150 um2 of it
+#   clock gates and their buffers), the channels from 53-55% to 62-68%,
+#   and 2,663 of the final route's 3,260 overflow units in the congestion
+#   report lay over the macros beside them, where nets pushed out of the
+#   full band and channels have no capacity.
+# The placer scales a blockage's maximum density by its own target density
+# (the west end, set to 0.45 alone, placed at 28.3% on r1), so each limit is
+# divided by PLACE_DENSITY; a limit of 1 or more places no blockage.
+proc density_limit {block box density} {
+    if {$density >= 1.0} {
+        return {}
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setMaxDensity [expr {min(100.0, 100.0 * $density / $::env(PLACE_DENSITY))}]
+    puts [format "gplace: density at most %.0f%% in (%.1f %.1f) - (%.1f %.1f)" \
+        [expr {100.0 * $density}] $x0 $y0 $x1 $y1]
+    return [list $blockage]
+}
 lassign [middle_channel $block] middle_x0 middle_y0 middle_x1 middle_y1
-set west_end [odb::dbBlockage_create $block \
-    [expr {round($middle_x0 * $dbu)}] [expr {round($middle_y0 * $dbu)}] \
-    [expr {round(($middle_x0 + $::env(WEST_END_WIDTH)) * $dbu)}] [expr {round($middle_y1 * $dbu)}]]
-$west_end setMaxDensity [expr {100.0 * $::env(WEST_END_DENSITY)}]
+set limits {}
+lappend limits {*}[density_limit $block \
+    [list $middle_x0 $middle_y0 [expr {$middle_x0 + $::env(WEST_END_WIDTH)}] $middle_y1] $::env(WEST_END_DENSITY)]
+lappend limits {*}[density_limit $block [list $core_x0 $band_y0 $band_x_split $core_y1] $::env(BAND_WEST_DENSITY)]
+lappend limits {*}[density_limit $block [list $band_x_split $band_y0 $core_x1 $core_y1] $::env(BAND_EAST_DENSITY)]
+lappend limits {*}[density_limit $block [list $west_x0 $upper_y0 $west_x1 $band_y0] $::env(UPPER_CHANNEL_DENSITY)]
+lappend limits {*}[density_limit $block [list $east_x0 $upper_y0 $east_x1 $band_y0] $::env(UPPER_CHANNEL_DENSITY)]
 
 # =============================================================================
 # Global placement
@@ -131,7 +159,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement \
     -timing_driven \
     -density $::env(PLACE_DENSITY)
-odb::dbBlockage_destroy $west_end
+foreach blockage $limits {
+    odb::dbBlockage_destroy $blockage
+}
 
 # =============================================================================
 # Scan chains

@@ -52,19 +52,35 @@ proc write_stage {} {
     write_db $::env(OUT_DB)
 }
 
-# Detailed route, then diodes on the nets that still break the ratio and a
-# repair route, for at most ROUNDS rounds. Reports go beside the output
-# database, named by PREFIX.
-proc route_with_antennas {prefix rounds} {
+# Detailed route up to iteration END_ITER, then diodes on the nets that still
+# break the ratio and a repair route, for at most ROUNDS rounds. A round
+# runs only on a route that ended without markers: on run x16 a round on an
+# unfinished route rerouted the design and raised the router's count from
+# 99,159 to 230,222. Reports go beside the output database, named by PREFIX.
+proc route_markers {report} {
+    if {![file exists $report]} {
+        error "route: no marker report $report"
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+proc route_with_antennas {prefix rounds end_iter} {
     set reports [file dirname $::env(OUT_DB)]/reports
     file mkdir $reports
     set route_args [list \
-        -droute_end_iter $::env(DROUTE_END_ITER) \
+        -droute_end_iter $end_iter \
         -output_drc $reports/${prefix}_drc.rpt \
         -drc_report_iter_step $::env(DROUTE_REPORT_STEP) \
         -verbose 1]
     detailed_route {*}$route_args
     for {set round 1} {$round <= $rounds} {incr round} {
+        set markers [route_markers $reports/${prefix}_drc.rpt]
+        if {$markers > 0} {
+            puts "route: $markers markers left, no antenna round on an unfinished route"
+            break
+        }
         if {![check_antennas]} break
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
         global_connect
