@@ -33,7 +33,7 @@ Hold is the ff_n40C_1v95 figure before the clock tree and its repair.
 The cts and groute rows are timed on propagated clocks with the flow SDC
 (func with the scan pins free): cts after its repair on placement
 parasitics, groute on global route parasitics, with hold at the worse
-corner; a "first route" row gives only the overflow of the groute stage's
+corner; a "first route" or "first" row gives only the overflow of the groute stage's
 first global route, before its repairs. The droute row is timed on its global route guides, and the
 sign-off row is the command's, on extracted parasitics (the mirrored
 stepping's row gives mode func_eco's worst slack, an output's). DRC is the
@@ -46,7 +46,8 @@ The synth row gives the core_clk slack of the unplaced netlist.
 The rows from "Repair at groute" on come from the flow of commits 6acc6ca
 to 2f64014 (flow_route_repair.rst names each run's scripts); x6's droute
 row gives the router's count after iteration 28 of a route that had not
-ended, with no timing.
+ended, with no timing. tB's droute row gives the router's count after iteration 2 of a route
+that was stopped there.
 
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 Run                          Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -100,6 +101,13 @@ Release (r1)                 groute     -3.418    -1213.1   -0.199     3,521    
 Release, cut (r1)            droute     -2.963    -57.704   -0.559     3,521     98,131   560,176     flow_release.rst
 Release, timing ECO (r1)     sign-off   -6.590    n/a       -0.028     n/a       21,206   560,176     flow_release.rst
 Release, mirrored (r1)       sign-off   -10.474   n/a       -0.045     n/a       26,101   560,176     flow_release.rst
+Routability, first (tA)      groute     n/a       n/a       n/a        19,756    n/a      560,176     flow_density_limits.rst
+Density limits (tB)          cts        0.069     0.000     0.045      n/a       n/a      560,176     flow_density_limits.rst
+Density limits (tB)          groute     -0.914    -1.997    -0.020     225       n/a      560,176     flow_density_limits.rst
+Limits, routab., first (tC)  groute     n/a       n/a       n/a        4,844     n/a      560,176     flow_density_limits.rst
+Limits, margin 10% (tD)      groute     -1.114    -4.586    0.034      272       n/a      560,176     flow_density_limits.rst
+Band west too, first (tE)    groute     n/a       n/a       n/a        461       n/a      560,176     flow_density_limits.rst
+Density limits, stopped (tB) droute     n/a       n/a       n/a        225       83,201   560,176     flow_density_limits.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
