@@ -108,6 +108,11 @@ Limits, routab., first (tC)  groute     n/a       n/a       n/a        4,844    
 Limits, margin 10% (tD)      groute     -1.114    -4.586    0.034      272       n/a      560,176     flow_density_limits.rst
 Band west too, first (tE)    groute     n/a       n/a       n/a        461       n/a      560,176     flow_density_limits.rst
 Density limits, stopped (tB) droute     n/a       n/a       n/a        225       83,201   560,176     flow_density_limits.rst
+Closure (r2)                 cts        0.069     0.000     0.045      n/a       n/a      560,176     flow_closure_r2.rst
+Closure (r2)                 groute     -0.914    -1.997    -0.020     225       n/a      560,176     flow_closure_r2.rst
+Closure, ten iterations (r2) droute     -0.914    -1.997    -0.020     225       5,934    560,176     flow_closure_r2.rst
+Closure, timing ECO (r2)     sign-off   -8.592    n/a       0.047      n/a       2,754    560,176     flow_closure_r2.rst
+Closure, mirrored (r2)       sign-off   -0.859    n/a       -1.589     n/a       2,964    560,176     flow_closure_r2.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
@@ -117,12 +122,12 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of release run r1, whose detailed
-route was cut after two iterations, with met1 in blue, met2 in pink, met3
-in green and met4 in amber. The macros are covered, so the router keeps
-its wires off them but for the faults of the cut route, and the upper
-channels carry the dense vertical traffic between the middle channel and
-the north band. cce_place.png shows the
+cce_routed.png shows the routed metal of closure run r2, whose detailed
+route stopped after ten iterations at 5,934 router markers, with met1 in
+blue, met2 in pink, met3 in green and met4 in amber. The macros are
+covered, so the router keeps its wires off them but for the faults of
+the unfinished route, and the upper channels carry the dense vertical
+traffic between the middle channel and the north band. cce_place.png shows the
 detailed placement: the SRAM rows, the north band,
 the upper and lower channels and the middle channel, with the cells of
 each unit in their own colour.

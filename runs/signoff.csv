@@ -1,29 +1,29 @@
 name,figure,value
 cce,bench_burst_cycles,3276
-cce,cell_area_um2,743491
+cce,cell_area_um2,739547
 cce,core_area_um2,3.08075e+06
 cce,die_area_um2,3.16155e+06
-cce,excepted_endpoints,1238
+cce,excepted_endpoints,1244
 cce,exceptions,16
-cce,hold_slack_ns,-0.02788
+cce,hold_slack_ns,0.047452
 cce,max_delays_ns,12.5
 cce,period_ns,12.5
-cce,power_mw,133.171
-cce,setup_slack_ns,-6.59001
+cce,power_mw,132.742
+cce,setup_slack_ns,-8.59217
 cce,synth_cells,86844
-cce,timed_endpoints,39141
-cce,wire_length_um,3.88372e+06
+cce,timed_endpoints,39270
+cce,wire_length_um,3.80827e+06
 cce_eco,bench_burst_cycles,3276
-cce_eco,cell_area_um2,746332
+cce_eco,cell_area_um2,740319
 cce_eco,core_area_um2,3.08075e+06
 cce_eco,die_area_um2,3.16155e+06
-cce_eco,excepted_endpoints,1238
+cce_eco,excepted_endpoints,1244
 cce_eco,exceptions,16
-cce_eco,hold_slack_ns,-0.044756
+cce_eco,hold_slack_ns,-1.5885
 cce_eco,max_delays_ns,12.5
 cce_eco,period_ns,12.5
-cce_eco,power_mw,133.673
-cce_eco,setup_slack_ns,-10.4743
+cce_eco,power_mw,132.981
+cce_eco,setup_slack_ns,-8.5932
 cce_eco,synth_cells,86844
-cce_eco,timed_endpoints,39141
-cce_eco,wire_length_um,4.05801e+06
+cce_eco,timed_endpoints,39270
+cce_eco,wire_length_um,3.89158e+06
