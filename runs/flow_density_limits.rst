@@ -10,7 +10,7 @@ a final global route overflow of 3,521, where its first route, straight
 after the tree, had 693. This record finds where the overflow lies and
 what raised it, and gives the trials that followed. Every probe and
 trial below started from r1's databases (commit 160483f, whose stage
-scripts equal those of 59e0b80).
+scripts equal those of 59e0b80), unless a section names another database.
 
 2 Where the overflow lies
 =========================
@@ -164,8 +164,8 @@ and divides WEST_END_DENSITY by the target density too.
 ======================
 
 tB's global route database was routed by the droute stage at 8 threads
-while the release run was built, and stopped after iteration 2, when
-the release run (which repeated tB's placement and global route exactly:
+while closure run r2 was built, and stopped after iteration 2, when
+r2 (which repeated tB's placement and global route exactly:
 253 and 225 overflow, -0.914 ns) reached the same stage. The router's
 counts (DRT-0199) against x16's on 14 threads (runs/flow_full_rebuild.rst):
 
@@ -191,7 +191,7 @@ the groute stage's repairs and diodes.
 7 met1 adjustment at global route
 ================================
 
-With the markers on met1, two probes routed the release run's tree
+With the markers on met1, two probes routed closure run r2's tree
 database (the same as tB's) once at 1 thread with a larger met1
 adjustment. Demand per layer in the stage's own first route (0.20,
 0.20, 0.10, 0.10): met1 55.1%, met2 52.7%, met3 46.4%, met4 25.7%.
@@ -213,7 +213,7 @@ adjustments stay as they are.
 ==========
 
 - tB's placement was judged at global route only; its detailed route
-  is the trial in Section 6 and the release run.
+  is the trial in Section 6 and closure run r2 (runs/flow_closure_r2.rst).
 - The band's east half holds 242 clkbuf_16 under clock gates that drive
   at most 24 registers each; a smaller buffer was not tried, since the
   tree's slew and insertion would change with it.
