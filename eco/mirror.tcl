@@ -468,9 +468,9 @@ check_placement -verbose
 # =============================================================================
 # Detailed route of the changed nets
 # =============================================================================
-# The ECO's own antenna rounds: on run x16 the first round's route stopped
-# with DRT-0352 (route guides congested) once the diodes stood in the cut
-# base route, so the ECO routes once and the antenna check reports the rest
+# The ECO's own antenna rounds run only on a route that ended without
+# markers: on run x16 a round's route stopped with DRT-0352 (route guides
+# congested) once the diodes stood in the cut base route
 route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS) $::env(ECO_DROUTE_END_ITER)
 
 report_design_area

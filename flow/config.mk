@@ -92,6 +92,10 @@ export WEST_END_DENSITY   = 0.45
 export BAND_WEST_DENSITY  = 1
 export BAND_EAST_DENSITY  = 0.48
 export UPPER_CHANNEL_DENSITY = 0.48
+# The ring's hold paths repaired on ideal clocks before an incremental
+# placement pass, so that the placer spreads their delay cells
+# (flow/gplace.tcl). Off: not yet shown to help (runs/flow_ring_hold.rst).
+export RING_HOLD_AT_PLACE = 0
 export MIN_ROUTING_LAYER  = met1
 export MAX_ROUTING_LAYER  = met4
 
@@ -108,6 +112,11 @@ export GATE_SPAN_MAX      = 100
 # clock pins meet 150 ps of slew at tt; smaller groups with a gate each
 # did too, but their enable and clock nets overflowed global route
 export GATE_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_16
+# Buffers that drive registers then take the smallest size that keeps
+# 0.20 ns of slew at ss (flow/cts.tcl). On trial T5 1,278 of r2's 1,418
+# clkbuf_16 became clkbuf_4 or clkbuf_8, about 20,000 um2 less, for the
+# same window of sinks (runs/flow_ring_hold.rst).
+export GROUP_BUFFER_SIZING = 1
 
 # core_clk gets a planned tree of the stage's own: trunk drivers at the pin,
 # taps, leaves, then a gate or a delay cell with a clkbuf_16 over each group.
@@ -161,13 +170,16 @@ export ANTENNA_MARGIN     = 30
 # markers read. Antenna rounds run only on a route that ended without
 # markers (route_with_antennas in flow/setup.tcl). The timing ECO's route
 # and the mirrored stepping's start from the base's wires and run up to
-# ECO_DROUTE_END_ITER.
+# ECO_DROUTE_END_ITER. On r2 three iterations (up to iteration 2) left the
+# timing ECO's route at 13,403 markers, more than the base's 5,934, since
+# the router's first iterations start over on every marker of the design;
+# they now have the base's bound, and stop early once the route is clean.
 export DROUTE_END_ITER       = 9
 export DROUTE_ANTENNA_ROUNDS = 2
-export ECO_DROUTE_END_ITER   = 2
-# The mirrored-stepping ECO routes its changed nets once, without antenna
-# rounds (eco/mirror.tcl gives the reason)
-export ECO_ANTENNA_ROUNDS    = 0
+export ECO_DROUTE_END_ITER   = 9
+# The mirrored-stepping ECO's antenna rounds, which like the base's run
+# only on a route that ended without markers (eco/mirror.tcl)
+export ECO_ANTENNA_ROUNDS    = 2
 # Router markers every few iterations, so that a stopped route can be read
 export DROUTE_REPORT_STEP    = 5
 # Pinned, so that a rebuild repeats the layout of the same thread count.

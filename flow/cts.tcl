@@ -483,6 +483,37 @@ set_propagated_clock [get_clocks core_clk]
 estimate_parasitics -placement
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 
+# With GROUP_BUFFER_SIZING each buffer that drives registers or an SRAM
+# clock pin first takes the smallest size that keeps its output slew at ss
+# within 0.20 ns. At GATE_BUFFER_CELL alone the 1,125 buffers under the
+# gates and the groups' buffers were 1,418 clkbuf_16 (35,500 um2) on
+# closure run r2, most driving eight registers or fewer, in a middle
+# channel that the route could not finish.
+proc group_buffer_sizing {insts sizes slew_max} {
+    set pending $insts
+    foreach size $sizes {
+        set master [[ord::get_db] findMaster $size]
+        foreach inst $pending {
+            $inst swapMaster $master
+        }
+        estimate_parasitics -placement
+        set over {}
+        foreach inst $pending {
+            set pin [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]
+            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_max} {
+                lappend over $inst
+            }
+        }
+        puts "cts: [expr {[llength $pending] - [llength $over]}] group buffers at $size"
+        set pending $over
+        if {![llength $pending]} break
+    }
+}
+if {$::env(GROUP_BUFFER_SIZING)} {
+    group_buffer_sizing $group_buffers \
+        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.20
+}
+
 # Clock pins below an instance, with the edge that clocks each (the SRAMs
 # read on the fall)
 proc tree_sinks {inst} {

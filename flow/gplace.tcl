@@ -159,14 +159,60 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement \
     -timing_driven \
     -density $::env(PLACE_DENSITY)
-foreach blockage $limits {
-    odb::dbBlockage_destroy $blockage
-}
 
 # =============================================================================
 # Scan chains
 # =============================================================================
 source flow/scan_chains.tcl
+
+# =============================================================================
+# Hold padding of the ring
+# =============================================================================
+# ring_clk's 1.5 ns uncertainty holds for hold as for setup, so each ring
+# path, functional or scan, needs about four delay cells. Added by the tree
+# stage's repair, they packed the ring's corner from about 45% to 90-107%
+# on closure run r2 (6,700 um2 of dlygate4sd3_1 in 300 x 125 um), and
+# 1,768 of the route's last 5,934 markers lay there. With RING_HOLD_AT_PLACE
+# the ring's hold paths are repaired here on ideal clocks, paths captured by
+# core_clk set aside, and the placer spreads the ring with its delay cells
+# in an incremental pass; the tree stage's repair then tops them up on the
+# built tree.
+# The repair places its cells, and the placer's incremental mode runs only
+# if some are not placed, so the new cells are marked unplaced first. The
+# timing-driven placer removes buffers: on trial T4 857 of the 869 new
+# cells were gone after the incremental pass, so they are held with
+# dont_touch through it. Off by default: on T4 (without dont_touch) the
+# first global route overflowed by 2,192 against 253 (runs/flow_ring_hold.rst).
+if {$::env(RING_HOLD_AT_PLACE)} {
+    set_false_path -hold -to [get_clocks core_clk]
+    estimate_parasitics -placement
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus NONE
+            lappend added [$inst getName]
+        }
+    }
+    puts "gplace: [llength $added] cells of the ring's hold repair to place"
+    if {[llength $added]} {
+        set_dont_touch [get_cells $added]
+    }
+    global_placement \
+        -incremental \
+        -timing_driven \
+        -density $::env(PLACE_DENSITY)
+    if {[llength $added]} {
+        unset_dont_touch [get_cells $added]
+    }
+}
+foreach blockage $limits {
+    odb::dbBlockage_destroy $blockage
+}
 
 # =============================================================================
 # Reports
