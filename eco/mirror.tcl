@@ -471,7 +471,8 @@ check_placement -verbose
 # The ECO's own antenna rounds run only on a route that ended without
 # markers: on run x16 a round's route stopped with DRT-0352 (route guides
 # congested) once the diodes stood in the cut base route
-route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS) $::env(ECO_DROUTE_END_ITER)
+route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS) \
+    [eco_route_bound [file dirname $::env(IN_DB)]/reports/eco_markers.txt]
 
 report_design_area
 write_stage

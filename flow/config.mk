@@ -173,10 +173,13 @@ export ANTENNA_MARGIN     = 30
 # ECO_DROUTE_END_ITER. On r2 three iterations (up to iteration 2) left the
 # timing ECO's route at 13,403 markers, more than the base's 5,934, since
 # the router's first iterations start over on every marker of the design;
-# they now have the base's bound, and stop early once the route is clean.
+# they now have the base's bound when the route that they start from
+# ended clean, and stop early once theirs is; on an unfinished route they
+# keep three iterations (eco_route_bound in flow/setup.tcl).
 export DROUTE_END_ITER       = 9
 export DROUTE_ANTENNA_ROUNDS = 2
 export ECO_DROUTE_END_ITER   = 9
+export ECO_DROUTE_UNFINISHED_END_ITER = 2
 # The mirrored-stepping ECO's antenna rounds, which like the base's run
 # only on a route that ended without markers (eco/mirror.tcl)
 export ECO_ANTENNA_ROUNDS    = 2

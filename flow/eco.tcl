@@ -148,7 +148,8 @@ check_placement -verbose
 # =============================================================================
 # Detailed route of the changed nets
 # =============================================================================
-route_with_antennas eco $::env(DROUTE_ANTENNA_ROUNDS) $::env(ECO_DROUTE_END_ITER)
+route_with_antennas eco $::env(DROUTE_ANTENNA_ROUNDS) \
+    [eco_route_bound [file dirname $::env(IN_DB)]/reports/droute_markers.txt]
 
 report_design_area
 write_stage

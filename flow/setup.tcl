@@ -52,20 +52,46 @@ proc write_stage {} {
     write_db $::env(OUT_DB)
 }
 
+# The router's own count after a route, also written beside its reports so
+# that a later stage can read it
+proc route_markers {reports prefix} {
+    set markers [detailed_route_num_drvs]
+    set stream [open $reports/${prefix}_markers.txt w]
+    puts $stream $markers
+    close $stream
+    return $markers
+}
+proc read_route_markers {file} {
+    if {![file exists $file]} {
+        error "route: no marker count $file"
+    }
+    set stream [open $file]
+    set text [string trim [read $stream]]
+    close $stream
+    if {![string is integer -strict $text]} {
+        error "route: unreadable marker count in $file"
+    }
+    return $text
+}
+# An ECO's route bound: ECO_DROUTE_END_ITER when the route that it starts
+# from ended without markers, else ECO_DROUTE_UNFINISHED_END_ITER, since on
+# an unfinished route every iteration works over the whole design's
+# markers (on r2 about 8 minutes each on 14 threads)
+proc eco_route_bound {base_count} {
+    set markers [read_route_markers $base_count]
+    if {$markers == 0} {
+        set bound $::env(ECO_DROUTE_END_ITER)
+    } else {
+        set bound $::env(ECO_DROUTE_UNFINISHED_END_ITER)
+    }
+    puts "route: the base route left $markers markers, the ECO routes up to iteration $bound"
+    return $bound
+}
 # Detailed route up to iteration END_ITER, then diodes on the nets that still
 # break the ratio and a repair route, for at most ROUNDS rounds. A round
 # runs only on a route that ended without markers: on run x16 a round on an
 # unfinished route rerouted the design and raised the router's count from
 # 99,159 to 230,222. Reports go beside the output database, named by PREFIX.
-proc route_markers {report} {
-    if {![file exists $report]} {
-        error "route: no marker report $report"
-    }
-    set stream [open $report]
-    set count [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    return $count
-}
 proc route_with_antennas {prefix rounds end_iter} {
     set reports [file dirname $::env(OUT_DB)]/reports
     file mkdir $reports
@@ -75,8 +101,8 @@ proc route_with_antennas {prefix rounds end_iter} {
         -drc_report_iter_step $::env(DROUTE_REPORT_STEP) \
         -verbose 1]
     detailed_route {*}$route_args
+    set markers [route_markers $reports $prefix]
     for {set round 1} {$round <= $rounds} {incr round} {
-        set markers [route_markers $reports/${prefix}_drc.rpt]
         if {$markers > 0} {
             puts "route: $markers markers left, no antenna round on an unfinished route"
             break
@@ -85,6 +111,7 @@ proc route_with_antennas {prefix rounds end_iter} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
         global_connect
         detailed_route {*}$route_args
+        set markers [route_markers $reports $prefix]
     }
     check_antennas -report_file $reports/${prefix}_antennas.rpt
 }
