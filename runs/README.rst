@@ -113,6 +113,14 @@ Closure (r2)                 groute     -0.914    -1.997    -0.020     225      
 Closure, ten iterations (r2) droute     -0.914    -1.997    -0.020     225       5,934    560,176     flow_closure_r2.rst
 Closure, timing ECO (r2)     sign-off   -8.592    n/a       0.047      n/a       2,754    560,176     flow_closure_r2.rst
 Closure, mirrored (r2)       sign-off   -0.859    n/a       -1.589     n/a       2,964    560,176     flow_closure_r2.rst
+Edge strips, first (T1)      groute     n/a       n/a       n/a        19,207    n/a      560,176     flow_ring_hold.rst
+Strips, mouths, first (T2)   groute     n/a       n/a       n/a        28,344    n/a      560,176     flow_ring_hold.rst
+West end 0.32 (T3)           groute     -1.316    -80.503   -0.197     361       n/a      560,176     flow_ring_hold.rst
+Ring hold, gplace (T4)       groute     -5.243    -138.790  -1.154     4,681     n/a      560,176     flow_ring_hold.rst
+Group buffer sizes (T5)      cts        0.083     0.000     0.045      n/a       n/a      560,176     flow_ring_hold.rst
+Group buffer sizes (T5)      groute     -1.134    -12.148   -0.046     264       n/a      560,176     flow_ring_hold.rst
+T4 and T5 (T6)               groute     -4.135    -93.144   -0.014     5,199     n/a      560,176     flow_ring_hold.rst
+Ring hold kept, first (T7)   groute     n/a       n/a       n/a        6,111     n/a      560,176     flow_ring_hold.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
