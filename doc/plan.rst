@@ -330,7 +330,7 @@ func   0          0            both clocks asynchronous
 shift  1          1            both clocks at 20 MHz, clock gates open
 =====  =========  ===========  ============================================
 
-Full scan uses eight core_clk chains on scan_in[7:0] and one ring_clk chain on scan_in[8]. The core chains are of equal length and are stitched in placement order, so each covers one region of the core. No chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on scan_enable. The layout splits each gate into copies that each drive one compact group of at most 24 registers, so that no gated net needs a tree below its gate.
+Full scan uses eight core_clk chains on scan_in[7:0] and one ring_clk chain on scan_in[8]. The core chains are of equal length and are stitched in placement order, so each covers one region of the core. No chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on scan_enable. The layout splits each gate into copies that each drive one compact group of at most 24 registers, so that no gated net needs a tree below its gate. A clock buffer under each copy drives its group, sized to the smallest of clkbuf_4, clkbuf_8 and clkbuf_16 that keeps 0.20 ns of slew at ss.
 
 9 Floorplan
 ===========
