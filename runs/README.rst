@@ -136,6 +136,7 @@ blue, met2 in pink, met3 in green and met4 in amber. The macros are
 covered, so the router keeps its wires off them but for the faults of
 the unfinished route, and the upper channels carry the dense vertical
 traffic between the middle channel and the north band. cce_place.png shows the
-detailed placement: the SRAM rows, the north band,
+detailed placement of closure run r3 (the dplace stage's database,
+drawn by ``make flow-image``'s scripts): the SRAM rows, the north band,
 the upper and lower channels and the middle channel, with the cells of
 each unit in their own colour.
