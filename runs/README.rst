@@ -121,6 +121,9 @@ Group buffer sizes (T5)      cts        0.083     0.000     0.045      n/a      
 Group buffer sizes (T5)      groute     -1.134    -12.148   -0.046     264       n/a      560,176     flow_ring_hold.rst
 T4 and T5 (T6)               groute     -4.135    -93.144   -0.014     5,199     n/a      560,176     flow_ring_hold.rst
 Ring hold kept, first (T7)   groute     n/a       n/a       n/a        6,111     n/a      560,176     flow_ring_hold.rst
+Closure (r3)                 cts        0.083     0.000     0.045      n/a       n/a      560,176     flow_closure_r3.rst
+Closure (r3)                 groute     -1.134    -12.148   -0.046     264       n/a      560,176     flow_closure_r3.rst
+Closure, ten iterations (r3) droute     -1.134    -45.142   -0.006     264       5,677    560,176     flow_closure_r3.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
