@@ -85,6 +85,18 @@ export MIDDLE_DENSITY_MAX = 0.65
 export PLACE_DENSITY      = 0.65
 export WEST_END_WIDTH     = 300
 export WEST_END_DENSITY   = 0.45
+# The ring's corner, the south-west corner of the west end beside the ring
+# and scan pins, held below the west end's limit so that the tree stage's
+# hold cells find room beside the ring's registers (flow/gplace.tcl); a
+# density of 1 sets no box. At 0.25 the corner's 50 um squares read 41-76%
+# at the groute stage against 95-97% on closure run r3 (runs/flow_ring_corner.rst).
+export RING_CORNER_WIDTH  = 150
+export RING_CORNER_HEIGHT = 130
+export RING_CORNER_DENSITY = 0.25
+# Further density limits in the middle channel, each {x0 y0 x1 y1 density};
+# none: limits over r3's two other marker clusters raised the global route's
+# wire and overflow (runs/flow_ring_corner.rst)
+export MIDDLE_LIMIT_BOXES =
 # Densities that the global placer keeps to in each half of the north band
 # and in the upper channels (flow/gplace.tcl), below PLACE_DENSITY since the
 # tree, the port buffers, the repairs and the diodes that come later stand
@@ -153,6 +165,10 @@ export HOLD_DELAY_SETUP_MIN = 2.0
 # must not read them. met1 and met2 carry most of the demand of the middle
 # channel, so they keep the stock share back and no more.
 export GRT_LAYER_ADJUST   = 0.20 0.20 0.10 0.10
+# Regions where global route keeps more tracks free, each
+# {x0 y0 x1 y1 layer adjustment} in um (flow/groute.tcl); none: over r3's
+# marker clusters they raised the first overflow to 3,573 (runs/flow_ring_corner.rst)
+export GRT_REGION_ADJUST  =
 export GRT_ITERATIONS     = 20
 export ANTENNA_MARGIN     = 30
 

@@ -140,8 +140,34 @@ proc density_limit {block box density} {
 }
 lassign [middle_channel $block] middle_x0 middle_y0 middle_x1 middle_y1
 set limits {}
-lappend limits {*}[density_limit $block \
-    [list $middle_x0 $middle_y0 [expr {$middle_x0 + $::env(WEST_END_WIDTH)}] $middle_y1] $::env(WEST_END_DENSITY)]
+# - The ring's corner: the west end's south-west corner, from the top of the
+#   lower row's lowest macro, holds the ring's registers beside the ring and
+#   scan pins, and the tree stage's hold repair adds about 6,700 um2 of delay
+#   cells beside them (ring_clk's hold uncertainty). On closure run r3 its
+#   50 um squares stood at 95-97% at the groute stage and held about 960 of
+#   the route's last markers. A lower limit there leaves the delay cells
+#   room; the west end's limit covers the rest of the west end, so that the
+#   two boxes do not overlap. A corner density of 1 or more sets no box.
+set corner_x1 [expr {$middle_x0 + $::env(RING_CORNER_WIDTH)}]
+set corner_y0 1e9
+foreach inst [dict get $rows lower] {
+    set corner_y0 [expr {min($corner_y0, [lindex [to_microns $block [$inst getBBox]] 3])}]
+}
+set corner_y1 [expr {$corner_y0 + $::env(RING_CORNER_HEIGHT)}]
+set west_end_x1 [expr {$middle_x0 + $::env(WEST_END_WIDTH)}]
+if {$::env(RING_CORNER_DENSITY) < 1.0} {
+    lappend limits {*}[density_limit $block [list $middle_x0 $corner_y0 $corner_x1 $corner_y1] $::env(RING_CORNER_DENSITY)]
+    lappend limits {*}[density_limit $block [list $middle_x0 $corner_y1 $corner_x1 $middle_y1] $::env(WEST_END_DENSITY)]
+    lappend limits {*}[density_limit $block [list $corner_x1 $middle_y0 $west_end_x1 $middle_y1] $::env(WEST_END_DENSITY)]
+} else {
+    lappend limits {*}[density_limit $block [list $middle_x0 $middle_y0 $west_end_x1 $middle_y1] $::env(WEST_END_DENSITY)]
+}
+# - Boxes of the middle channel named in MIDDLE_LIMIT_BOXES, each
+#   {x0 y0 x1 y1 density} in um
+foreach box $::env(MIDDLE_LIMIT_BOXES) {
+    lassign $box x0 y0 x1 y1 density
+    lappend limits {*}[density_limit $block [list $x0 $y0 $x1 $y1] $density]
+}
 lappend limits {*}[density_limit $block [list $core_x0 $band_y0 $band_x_split $core_y1] $::env(BAND_WEST_DENSITY)]
 lappend limits {*}[density_limit $block [list $band_x_split $band_y0 $core_x1 $core_y1] $::env(BAND_EAST_DENSITY)]
 lappend limits {*}[density_limit $block [list $west_x0 $upper_y0 $west_x1 $band_y0] $::env(UPPER_CHANNEL_DENSITY)]

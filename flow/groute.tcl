@@ -23,6 +23,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Regions named in GRT_REGION_ADJUST, each {x0 y0 x1 y1 layer adjustment}
+# in um, keep more of a layer's tracks free than the layer's own adjustment
+foreach region $::env(GRT_REGION_ADJUST) {
+    lassign $region x0 y0 x1 y1 layer adjustment
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+    puts "groute: $layer adjustment $adjustment in ($x0 $y0) - ($x1 $y1)"
+}
 
 # =============================================================================
 # Global route
