@@ -124,6 +124,11 @@ Ring hold kept, first (T7)   groute     n/a       n/a       n/a        6,111    
 Closure (r3)                 cts        0.083     0.000     0.045      n/a       n/a      560,176     flow_closure_r3.rst
 Closure (r3)                 groute     -1.134    -12.148   -0.046     264       n/a      560,176     flow_closure_r3.rst
 Closure, ten iterations (r3) droute     -1.134    -45.142   -0.006     264       5,677    560,176     flow_closure_r3.rst
+Ring corner 0.25 (TA)        cts        0.047     0.000     0.025      n/a       n/a      560,176     flow_ring_corner.rst
+Ring corner 0.25 (TA)        groute     -3.395    -14.256   0.011      203       n/a      560,176     flow_ring_corner.rst
+TA, route regions (TB)       first      n/a       n/a       n/a        3,573     n/a      560,176     flow_ring_corner.rst
+TA, cluster limits (TC)      cts        -0.005    -0.011    0.042      n/a       n/a      560,176     flow_ring_corner.rst
+TA, cluster limits (TC)      groute     -2.007    -17.640   -0.366     347       n/a      560,176     flow_ring_corner.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
