@@ -25,7 +25,7 @@ FLOW_SDC    = flow/flow.sdc constraints/func.sdc
 
 export PROJECT_ROOT FLOW_BUILD VIEWS_DIR
 
-.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock check-scan power-sources flow-image clean-flow FORCE
+.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock sram-read-paths check-scan power-sources flow-image clean-flow FORCE
 
 # Content stamps: a stage reruns only when the hash of its inputs and
 # settings changes, whatever the files' dates
@@ -253,6 +253,13 @@ CLOCK_SKEW    ?= 0.6
 
 check-clock: $(CLOCK_DB)
 	IN_DB=$< SPEF=$(CLOCK_SPEF) MAX_LATENCY=$(CLOCK_LATENCY) MAX_SKEW=$(CLOCK_SKEW) $(OPENROAD) scripts/check_clock.tcl
+
+# Worst read path of each SRAM at ss on the routed layout's extracted SPEF
+# (estimates: typical-only SRAM views), written to the reports folder
+sram-read-paths: $(FLOW_BUILD)/final.odb
+	IN_DB=$< SPEF=$(VIEWS_OUT)/cce_slow.spef REPORT=$(FLOW_BUILD)/reports/sram_read_paths.txt \
+	    $(OPENROAD) flow/sram_read_paths.tcl
+	cat $(FLOW_BUILD)/reports/sram_read_paths.txt
 
 # Scan shift through every chain of the final netlist
 check-scan: $(FLOW_BUILD)/final.v
