@@ -13,10 +13,14 @@ SIGNOFF_ARGS=--record`` was started once. This run is called r3. During
 its first 45 minutes trial T7 (5 threads) and one single-thread probe
 ran beside it, which slowed the gplace and cts stages. The session ended
 while the hand-off views and the base's sign-off were running, after
-the timing ECO stage and the final GDS, which stopped the run; r3 has
-no sign-off result, no project checks and no mirrored stepping, and the
-README's sign-off figures stay those of r2. The finish
-time of each stage below is the time of its output file.
+the timing ECO stage and the final GDS, which stopped the run. The
+hand-off Liberty and SPEF of all three corners had been written. In the
+next session the same ``make signoff SIGNOFF_ARGS=--record`` was started
+again in the same checkout and build folder: it remade the mode SDCs,
+ran the base's sign-off, the project's checks, the mirrored stepping and
+its sign-off (Section 4), and redid no layout stage. r3 is therefore not
+one uninterrupted run; its layout stages took the times below. The
+finish time of each stage below is the time of its output file.
 
 ==========================================  ========  ============
 Stage                                       Minutes   Total (min)
@@ -104,3 +108,72 @@ and the row under the upper SRAMs' pin edge) and the ring's delay
 cells. The next attempts are those of runs/flow_ring_hold.rst Section 3
 (the ring's hold cells inside the one placement pass) and pin density
 at those two places.
+
+4 Sign-off, resumed
+===================
+
+The resumed target took 82 minutes: mode SDCs 2.4, the base's sign-off
+37 (placement trials TA and TC of runs/flow_ring_corner.rst ran beside
+it at 4 threads each), the project's checks and the mirrored stepping
+beside it, and the ECO's sign-off 42. Both runs end SIGNOFF OPEN with
+the same open classes as r2: routing, antenna, drc, lvs, slack, clocks
+and electrical. runs/signoff.csv was written by this run's ``--record``
+but is not committed from it (the README's table names the run whose
+figures it gives).
+
+=============================================  ================  ================
+Figure (sign-off, base unless named)           r3                r2
+=============================================  ================  ================
+Router markers                                 11,661            12,773
+Kit deck markers                               2,340             2,754
+LVS shorts / SRAM edge faults                  413 / 996         458 / 2,114
+Antenna nets                                   414               394
+Setup at ss (func), worst path                 -3.635 ns,        -8.592 ns,
+                                               ring_in_frame to  ring_in_frame to
+                                               u_ring/ring_out_  u_ring/ring_out_
+                                               data[5]           data[4]
+Hold, worst corner                             +0.046 ns (ff)    +0.047 ns (ff)
+Clock pin slew at tt                           182.8 ps, 35 pins 980.7 ps, 15 pins
+Port-register skew at ss                       0.404 ns          0.370 ns
+Slew / capacitance pins over at ss             746 / 59          867 / 76
+make check-clock (extracted, ss)               3.609 / 0.789 ns  3.915 / 1.101 ns
+SRAM clock pins                                2.904-3.435 ns    2.850-3.208 ns
+check-floorplan, check-scan, check-reset       pass              pass
+Mirrored stepping: cells changed               156               161
+Mirrored stepping: router markers, deck        12,143 / 2,423    13,698 / 2,964
+Mirrored stepping: output setup at ss          -0.450 ns (1 of   -0.859 ns (2 of
+                                               120)              120)
+Mirrored stepping: hold / port skew            pass / pass       -1.589 / 1.966
+Mirrored stepping: clock pin slew at tt        284.7 ps, 59 pins 2,125.6 ps
+=============================================  ================  ================
+
+The 2 KB macros' 991 edge faults are a router wire over the macro: at
+the first place named (1,176.65, 954.55 um, inside u_smp_o0's bitcell
+array) the final GDS holds a top-level met1 wire of net
+u_eq_lane0/net6008 from x 1,172.93 to 1,185.72 um, which the full met1
+obstruction over the macro should have kept out; the router laid it as
+one of the unfinished route's faults (read with KLayout from the final
+GDS). The LVS shorts include VPWR with VGND at _06_ (878.37, 779.28 um),
+joined through signal wires of the unfinished route.
+
+The project's clock check, with every sink's arrival written out
+(one probe, not committed), put 328 sinks over 3.5 ns and 296 under
+2.95 ns, the median at 3.18 ns; 278 of the late ones are u_corr_lane1
+registers, under the cluster above the u_dec0/u_dec1 mouth.
+
+SRAM read paths at ss, mode func, on r3's extracted slow SPEF (``make
+sram-read-paths``'s script, run on r3's build; estimates, the SRAM views
+being typical only with the 10% cell derate of mode func):
+
+==========  ===============================  ==========
+Macro       Capture register                 Slack (ns)
+==========  ===============================  ==========
+u_pilot     u_pilot/rd_data[28]              1.463
+u_smp_o1    u_smp_o1/rd_data[10]             1.699
+u_smp_e1    u_smp_e1/rd_data[27]             3.085
+u_dec1      u_dec1/rd_data[7]                3.468
+u_smp_e0    u_smp_e0/rd_data[22]             3.737
+u_dec0      u_dec0/rd_data[11]               3.934
+u_smp_o0    u_smp_o0/rd_data[16]             4.702
+==========  ===============================  ==========
+
