@@ -151,9 +151,10 @@ The 2 KB macros' 991 edge faults are a router wire over the macro: at
 the first place named (1,176.65, 954.55 um, inside u_smp_o0's bitcell
 array) the final GDS holds a top-level met1 wire of net
 u_eq_lane0/net6008 from x 1,172.93 to 1,185.72 um, which the full met1
-obstruction over the macro should have kept out; the router laid it as
-one of the unfinished route's faults (read with KLayout from the final
-GDS). The LVS shorts include VPWR with VGND at _06_ (878.37, 779.28 um),
+obstruction over the macro should have kept out (read with KLayout
+from the final GDS). The timing ECO stage's route laid it and listed it
+among its own markers as a met1 short with u_smp_o0/u_macro and with the
+obstruction; the droute stage's marker report has no marker there. The LVS shorts include VPWR with VGND at _06_ (878.37, 779.28 um),
 joined through signal wires of the unfinished route.
 
 The project's clock check, with every sink's arrival written out
