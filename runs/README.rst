@@ -129,6 +129,13 @@ Ring corner 0.25 (TA)        groute     -3.395    -14.256   0.011      203      
 TA, route regions (TB)       first      n/a       n/a       n/a        3,573     n/a      560,176     flow_ring_corner.rst
 TA, cluster limits (TC)      cts        -0.005    -0.011    0.042      n/a       n/a      560,176     flow_ring_corner.rst
 TA, cluster limits (TC)      groute     -2.007    -17.640   -0.366     347       n/a      560,176     flow_ring_corner.rst
+Closure, timing ECO (r3)     sign-off   -3.635    n/a       0.046      n/a       2,340    560,176     flow_closure_r3.rst
+Closure, mirrored (r3)       sign-off   -0.450    n/a       0.046      n/a       2,423    560,176     flow_closure_r3.rst
+Closure (r4)                 cts        0.047     0.000     0.025      n/a       n/a      560,176     flow_closure_r4.rst
+Closure (r4)                 groute     -3.395    -14.256   0.011      203       n/a      560,176     flow_closure_r4.rst
+Closure, ten iterations (r4) droute     -3.395    -8.680    0.011      203       3,966    560,176     flow_closure_r4.rst
+Closure, timing ECO (r4)     sign-off   -17.375   n/a       0.043      n/a       1,869    560,176     flow_closure_r4.rst
+Closure, mirrored (r4)       sign-off   1.746     n/a       0.039      n/a       1,955    560,176     flow_closure_r4.rst
 ===========================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
@@ -138,12 +145,13 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of closure run r2, whose detailed
-route stopped after ten iterations at 5,934 router markers, with met1 in
-blue, met2 in pink, met3 in green and met4 in amber. The macros are
-covered, so the router keeps its wires off them but for the faults of
-the unfinished route, and the upper channels carry the dense vertical
-traffic between the middle channel and the north band. cce_place.png shows the
+cce_routed.png shows the routed metal of closure run r4 (its final GDS,
+drawn by ``make layout-image``'s script), whose detailed route stopped
+after ten iterations at 3,966 router markers, with met1 in blue, met2 in
+pink, met3 in green and met4 in amber. The macros are covered, so the
+router keeps its wires off them but for the faults of the unfinished
+route, and the upper channels carry the dense vertical traffic between
+the middle channel and the north band. cce_place.png shows the
 detailed placement of closure run r3 (the dplace stage's database,
 drawn by ``make flow-image``'s scripts): the SRAM rows, the north band,
 the upper and lower channels and the middle channel, with the cells of
