@@ -11,11 +11,10 @@ router's own count) was cloned into an empty folder, its build folder
 linked to an empty folder under /var/cache, and ``make signoff
 SIGNOFF_ARGS=--record`` was started once. This run is called r3. During
 its first 45 minutes trial T7 (5 threads) and one single-thread probe
-ran beside it, which slowed the gplace and cts stages. The session ended
+ran beside it, which slowed the gplace and cts stages. The run was stopped
 while the hand-off views and the base's sign-off were running, after
 the timing ECO stage and the final GDS, which stopped the run. The
-hand-off Liberty and SPEF of all three corners had been written. In the
-next session the same ``make signoff SIGNOFF_ARGS=--record`` was started
+hand-off Liberty and SPEF of all three corners had been written. Later the same ``make signoff SIGNOFF_ARGS=--record`` was started
 again in the same checkout and build folder: it remade the mode SDCs,
 ran the base's sign-off, the project's checks, the mirrored stepping and
 its sign-off (Section 4), and redid no layout stage. r3 is therefore not
