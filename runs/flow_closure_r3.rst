@@ -13,7 +13,7 @@ SIGNOFF_ARGS=--record`` was started once. This run is called r3. During
 its first 45 minutes trial T7 (5 threads) and one single-thread probe
 ran beside it, which slowed the gplace and cts stages. The run was stopped
 while the hand-off views and the base's sign-off were running, after
-the timing ECO stage and the final GDS, which stopped the run. The
+the timing ECO stage and the final GDS. The
 hand-off Liberty and SPEF of all three corners had been written. Later the same ``make signoff SIGNOFF_ARGS=--record`` was started
 again in the same checkout and build folder: it remade the mode SDCs,
 ran the base's sign-off, the project's checks, the mirrored stepping and
