@@ -69,3 +69,44 @@ S4     serious   A ring reset during a pilot crossing cleared     Payload regist
 S5     serious   After a core reset alone the core copy was at    The configuration is refreshed continuously;     bench test=cfgreload
                  its defaults while the ring still read run = 1   smp_ready waits for the first transfer
 =====  ========  ===============================================  ===============================================  ===============================================
+
+3 Macro arrangement
+===================
+
+The closure runs on the committed floorplan stopped their detailed route with markers in the middle of the middle channel, where every horizontal net that crosses the centre has only the channel and the north band to cross it in (runs/flow_route_cut.rst). Other arrangements of the seven macros inside the locked die area (2,376.96 by 1,330.08 um) were checked against the requirements and the macro sizes (2 KB: 683.1 by 416.54 um, 1 KB: 479.78 by 397.5 um) before any was built. Channels between macros whose port-0 pins face each other or a channel are at least 60 um, the lower row stands 10 um off the south edge, and the north band is part of the height. None of them gives the centre more height than the present arrangement.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+ID     Severity  Failing case                                     Fix                                              Covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+M1     serious   Macros in columns at the west and east ends,     Not built: it does not fit the locked outline    Arithmetic from the LEF sizes and the locked
+                 with a free path of full height through the                                                       die area; runs/flow_route_cut.rst section 4
+                 middle: a column of three 2 KB macros needs 3 x
+                 416.54 um and two port-0 channels of 60 um,
+                 1,369.6 um against a core height of 1,308.32
+                 um. With two 2 KB macros in each end column the
+                 middle keeps about 950 um of width: the three 1
+                 KB macros need 1,559 um in one row, and stacked
+                 there two of them cover 795 um of the centre's
+                 height again.
+M2     serious   One contiguous logic region against the north    Not built: no gain at the centre                 Arithmetic as M1
+                 pin edge, with both macro rows at the south
+                 edge: the rows, their shared port-0 channel of
+                 at least 60 um and the 10 um edge gap take 903
+                 um of height, and the region keeps about 397
+                 um, less than the middle channel and band now
+                 give a line through the centre (about 452 um).
+M3     serious   Another split of the macros between two rows:    The present split and order stand; the centre's  Arithmetic as M1; closure runs r4 and r5
+                 the lower row's four macros take 2,122.4 of the  horizontal capacity is the outline's limit       (marker clusters at x 750 to 1,300 um)
+                 2,335.2 um between the edge gaps; a 1 KB macro
+                 moved up makes the upper row 2,529.1 um long,
+                 and a 2 KB macro swapped with a 1 KB one leaves
+                 the lower row 9.4 um for three channels. Every
+                 line from x 700 to 1,670 um crosses one macro
+                 of each row, which leaves at most about 468 um
+                 of height free anywhere in the centre.
+M4     minor     Macros turned by 90 degrees: two rows of turned  Not used: orientations stay R0, MX, MY and R180  Arithmetic as M1; power grid plan
+                 2 KB macros need 1,366.2 um of height, and the                                                    (specification, Power)
+                 macros' met4 supply pins then run east to west,
+                 parallel to the block's met5 straps, which
+                 cannot cross them to connect.
+=====  ========  ===============================================  ===============================================  ===============================================
