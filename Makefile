@@ -104,8 +104,8 @@ dplace: $(FLOW_BUILD)/reports/timing_func.rpt $(FLOW_BUILD)/reports/timing_shift
 # -----------------------------------------------------------------------------
 # Clock tree and global route
 # -----------------------------------------------------------------------------
-$(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC) flow/scan_restitch.tcl,$(GATE_CELL) $(GATE_SINKS_MAX) $(GATE_SPAN_MAX) $(GATE_BUFFER_CELL) $(GROUP_BUFFER_SIZING) $(CTS_ARGS) $(REGISTER_DELAY_CELL) $(LEAF_SINKS_MAX) $(LEAF_SPAN_MAX) $(TAP_LEAVES_MAX) $(TAP_SPAN_MAX) $(TRUNK_TAPS_MAX) $(TRUNK_SPAN_MAX) $(TRUNK_LENGTH_MAX) $(CLOCK_WINDOW) $(SCAN_RESTITCH) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(PIN_ACCESS_PADDING) $(PIN_ACCESS_MASTERS)))
-$(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC),$(GRT_LAYER_ADJUST) $(GRT_REGION_ADJUST) $(GRT_ITERATIONS) $(ANTENNA_MARGIN) $(PIN_ACCESS_PADDING) $(PIN_ACCESS_MASTERS)))
+$(eval $(call stage,cts,$(FLOW_BUILD)/8_dplace.odb,9_cts.odb,$(FLOW_SDC) flow/scan_restitch.tcl flow/clock_balance.tcl,$(GATE_CELL) $(GATE_SINKS_MAX) $(GATE_SPAN_MAX) $(GATE_BUFFER_CELL) $(GROUP_BUFFER_SIZING) $(CTS_ARGS) $(REGISTER_DELAY_CELL) $(LEAF_SINKS_MAX) $(LEAF_SPAN_MAX) $(TAP_LEAVES_MAX) $(TAP_SPAN_MAX) $(TRUNK_TAPS_MAX) $(TRUNK_SPAN_MAX) $(TRUNK_LENGTH_MAX) $(CLOCK_WINDOW) $(SCAN_RESTITCH) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(PIN_ACCESS_PADDING) $(PIN_ACCESS_MASTERS)))
+$(eval $(call stage,groute,$(FLOW_BUILD)/9_cts.odb,10_groute.odb,$(FLOW_SDC) flow/clock_balance.tcl,$(CLOCK_BALANCE_AT_GROUTE) $(CLOCK_WINDOW) $(REGISTER_DELAY_CELL) $(GRT_LAYER_ADJUST) $(GRT_REGION_ADJUST) $(GRT_ITERATIONS) $(ANTENNA_MARGIN) $(PIN_ACCESS_PADDING) $(PIN_ACCESS_MASTERS)))
 
 cts: $(FLOW_BUILD)/9_cts.odb
 

@@ -150,6 +150,10 @@ export TRUNK_TAPS_MAX      = 3
 export TRUNK_SPAN_MAX      = 500
 export TRUNK_LENGTH_MAX    = 1400
 export CLOCK_WINDOW        = 0.30
+# The tree balanced again at the groute stage on the global route's
+# parasitics, where the trunk wires take their detours round the macros
+# (flow/groute.tcl)
+export CLOCK_BALANCE_AT_GROUTE = 1
 # Scan chains restitched by clock leaf after the tree (flow/scan_restitch.tcl):
 # off, since on run x16 it saved 7 of 902 hold buffers and raised the first
 # global route's overflow from 693 to 1,087

@@ -80,6 +80,58 @@ proc reroute_changed {report} {
 }
 
 set reports [file dirname $::env(OUT_DB)]/reports
+
+# =============================================================================
+# core_clk tree balanced again on the global route
+# =============================================================================
+# The cts stage balances the tree on placement parasitics, which take each
+# trunk wire straight from the pin to its taps. The route takes the wires
+# to the taps in the middle and lower channels round the upper row's middle
+# macro, and the antenna repair hangs diodes on them: on closure run r5
+# clock_trunk_6_net carried 0.264 pF at the tree stage and 0.592 pF routed
+# (55 diodes), and clock_tap_28 below it, slowed to clkbuf_4 at the tree
+# stage as an early branch, led to the latest sinks (3.734 ns at ss against
+# 3.050 ns at the tree stage). Here, after the antenna repair, the trunk
+# drivers, taps, leaves and stand-ins go back to their first sizes and the
+# tree is balanced again on the route's parasitics, the diodes included,
+# ahead of the timing repairs, which then see the balanced tree. On trial
+# TG the sinks read 2.777 to 3.338 ns after the balance and 2.793 to
+# 3.400 ns on the final route; balanced on the final route instead (TG4),
+# 2.790 to 3.388 ns, with setup at ss -1.091 ns against TG's -0.574 ns.
+if {$::env(CLOCK_BALANCE_AT_GROUTE)} {
+    source flow/clock_balance.tcl
+    set ::half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+    set cells [clock_tree_cells $block]
+    set first [dict create trunk sky130_fd_sc_hd__clkbuf_16 tap sky130_fd_sc_hd__clkbuf_16 \
+        leaf sky130_fd_sc_hd__clkbuf_16 stand-in $::env(REGISTER_DELAY_CELL)]
+    dict for {level master} $first {
+        foreach inst [dict get $cells $level] {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+    dict for {level insts} $cells {
+        puts "groute: [llength $insts] tree cells at level $level"
+    }
+    estimate_parasitics -global_routing
+    set levels [clock_levels [dict get $cells trunk] [dict get $cells tap] [dict get $cells leaf] \
+        [dict get $cells stand-in] [dict get $cells group]]
+    balance_clock_tree groute $levels [dict get $cells trunk] -global_routing
+
+    # The resized cells are legalized and the design routed again in full:
+    # after an incremental route some of the tree's nets had no guides left
+    # (trial TG3: clock_tap_27 at 0.011 pF for five leaves)
+    detailed_placement -max_displacement {1000 250}
+    global_route \
+        -critical_nets_percentage 0 \
+        -congestion_iterations $::env(GRT_ITERATIONS) \
+        -congestion_report_file $reports/congestion_groute_clock.rpt \
+        -allow_congestion \
+        -verbose
+    # The swaps leave the estimator with nets marked invalid, which only a
+    # placement estimate clears; without it repair_design stops on EST-0104
+    estimate_parasitics -placement
+}
+
 estimate_parasitics -global_routing
 report_slack "before repair"
 repair_design -slew_margin 10 -cap_margin 10
