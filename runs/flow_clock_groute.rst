@@ -66,7 +66,12 @@ and the final global route. TG2 added the clock gates as a level of
 their own (sdlclkp_4, _2 and _1) and a third pass. TG3 balanced on the
 final global route and then routed the changed cells incrementally.
 TG4 balanced on the final global route and then routed the design again
-in full. The hold column is the fast corner's.
+in full. TG5 is the committed order: the balance after the antenna
+repair, the design routed again in full, then the timing repairs and the
+final route. TG6 is TG5 with a second balance, from the first sizes
+again, on the final route, and one more full route after it. The
+balanced range is the last one that a balance read (TG6: its second),
+and the hold column is the fast corner's.
 
 =============================  ==============  ==============  ===========  ==========  ==========  ========
 Run                            Balanced range  Insertion (ns)  Skew (ns)    Setup ss    Hold ff     Overflow
@@ -77,6 +82,8 @@ TG                             2.777-3.338     3.400           0.607        -0.5
 TG2                            2.771-3.338     3.502           0.816        -0.289      -0.070      243
 TG3                            2.781-3.315     3.318           0.963        -1.087      -0.138      274
 TG4                            2.781-3.315     3.388           0.598        -1.091      -0.113      207
+TG5 (committed)                2.777-3.338     3.388           0.764        -0.490      -0.002      175
+TG6                            2.798-3.322     3.557           0.746        -0.912      -0.039      252
 =============================  ==============  ==============  ===========  ==========  ==========  ========
 
 In TG and TG2 the repairs and the final route that followed the balance
@@ -90,10 +97,23 @@ TG4's balance and its full route that followed kept the range within
 0.07 ns of what the balance read, but its timing repairs had run on the
 tree before the balance: setup at ss came out at -1.091 ns and hold at
 -0.148 ns (ss) and -0.113 ns (ff), to be left to the timing ECO stage.
-The committed order is TG's with TG4's full route after the balance:
-the tree is balanced after the antenna repair, the design is routed
-again in full, and the timing repairs and the final route follow. Its
-groute stage is that of the closure run that follows.
+TG5 keeps TG's order with TG4's full route after the balance, so that the
+repairs see a balanced tree on routes that all have guides. Its repairs
+and final route took the earliest sinks to 2.624 ns, again in the symbol
+queue's registers in the north band, as in TG2. In TG6 the full route
+after the second balance alone moved the latest sink from 3.322 to
+3.557 ns.
+
+The six trials read the same balance to within 0.03 ns, and then, on the
+route that the stage writes, 3.388 to 3.557 ns of insertion and 0.598 to
+0.816 ns of skew (TG3 aside, whose nets without guides read early). The global route takes the tree's long wires on other
+paths from one full route to the next, even over the same netlist
+(TG6), so a balance read on one route holds on the next only to about
+0.2 ns. TG5's order was committed, since it gives the best setup of the
+orders whose every net keeps its guides; its routed figures are those of
+closure run r6 (runs/flow_closure_r6.rst). Holding the tree's wires to
+the paths that the balance reads, for example by routing the tree's nets
+first and keeping their guides, was not tried.
 
 4 Trial TD: density limit over the centre
 =========================================

@@ -120,31 +120,31 @@ and electrical. runs/signoff.csv was written by this run's ``--record``
 but is not committed from it (the README's table names the run whose
 figures it gives).
 
-=============================================  ================  ================
-Figure (sign-off, base unless named)           r3                r2
-=============================================  ================  ================
-Router markers                                 11,661            12,773
-Kit deck markers                               2,340             2,754
-LVS shorts / SRAM edge faults                  413 / 996         458 / 2,114
-Antenna nets                                   414               394
-Setup at ss (func), worst path                 -3.635 ns,        -8.592 ns,
-                                               ring_in_frame to  ring_in_frame to
-                                               u_ring/ring_out_  u_ring/ring_out_
-                                               data[5]           data[4]
-Hold, worst corner                             +0.046 ns (ff)    +0.047 ns (ff)
-Clock pin slew at tt                           182.8 ps, 35 pins 980.7 ps, 15 pins
-Port-register skew at ss                       0.404 ns          0.370 ns
-Slew / capacitance pins over at ss             746 / 59          867 / 76
-make check-clock (extracted, ss)               3.609 / 0.789 ns  3.915 / 1.101 ns
-SRAM clock pins                                2.904-3.435 ns    2.850-3.208 ns
-check-floorplan, check-scan, check-reset       pass              pass
-Mirrored stepping: cells changed               156               161
-Mirrored stepping: router markers, deck        12,143 / 2,423    13,698 / 2,964
-Mirrored stepping: output setup at ss          -0.450 ns (1 of   -0.859 ns (2 of
-                                               120)              120)
-Mirrored stepping: hold / port skew            pass / pass       -1.589 / 1.966
-Mirrored stepping: clock pin slew at tt        284.7 ps, 59 pins 2,125.6 ps
-=============================================  ================  ================
+=============================================  =================  ================
+Figure (sign-off, base unless named)           r3                 r2
+=============================================  =================  ================
+Router markers                                 11,661             12,773
+Kit deck markers                               2,340              2,754
+LVS shorts / SRAM edge faults                  413 / 996          458 / 2,114
+Antenna nets                                   414                394
+Setup at ss (func), worst path                 -3.635 ns,         -8.592 ns,
+                                               ring_in_frame to   ring_in_frame to
+                                               u_ring/ring_out\_  u_ring/ring_out\_
+                                               data[5]            data[4]
+Hold, worst corner                             +0.046 ns (ff)     +0.047 ns (ff)
+Clock pin slew at tt                           182.8 ps, 35 pins  980.7 ps, 15 pins
+Port-register skew at ss                       0.404 ns           0.370 ns
+Slew / capacitance pins over at ss             746 / 59           867 / 76
+make check-clock (extracted, ss)               3.609 / 0.789 ns   3.915 / 1.101 ns
+SRAM clock pins                                2.904-3.435 ns     2.850-3.208 ns
+check-floorplan, check-scan, check-reset       pass               pass
+Mirrored stepping: cells changed               156                161
+Mirrored stepping: router markers, deck        12,143 / 2,423     13,698 / 2,964
+Mirrored stepping: output setup at ss          -0.450 ns (1 of    -0.859 ns (2 of
+                                               120)               120)
+Mirrored stepping: hold / port skew            pass / pass        -1.589 / 1.966
+Mirrored stepping: clock pin slew at tt        284.7 ps, 59 pins  2,125.6 ps
+=============================================  =================  ================
 
 The 2 KB macros' 991 edge faults are a router wire over the macro: at
 the first place named (1,176.65, 954.55 um, inside u_smp_o0's bitcell

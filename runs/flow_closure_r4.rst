@@ -97,26 +97,26 @@ setup before repair was worse than r3's (-2.841 against -1.233 ns).
 The base's sign-off ends SIGNOFF OPEN with the open classes of r2 and
 r3: routing, antenna, drc, lvs, slack, clocks and electrical.
 
-=============================================  ================  ================
-Figure (sign-off, base)                        r4                r3
-=============================================  ================  ================
-Router markers                                 8,092             11,661
-Kit deck markers                               1,869             2,340
-LVS shorts / SRAM edge faults                  435 / 2           413 / 996
-Antenna nets                                   427               414
-Setup at ss (func), endpoints                  -17.375 ns, 84    -3.635 ns, 22
-Setup at tt (func)                             -3.630 ns, 46     pass
-Hold, worst corner                             +0.043 ns (ff)    +0.046 ns (ff)
-Clock pin slew at tt                           177.6 ps, 16 pins 182.8 ps, 35 pins
-Port-register skew at ss                       0.361 ns          0.404 ns
-Slew / capacitance pins over at ss             438 / 63          746 / 59
-Placed cells, cell area                        100,306,          99,265,
-                                               719,270 um2       718,911 um2
-Power at ss (workload), static drop            128.2 mW, 0.47%   128.1 mW, 0.46%
-make check-clock (extracted, ss)               3.624 / 0.736 ns  3.609 / 0.789 ns
-SRAM clock pins                                2.978-3.452 ns    2.904-3.435 ns
-check-floorplan, check-scan, check-reset       pass              pass
-=============================================  ================  ================
+=============================================  =================  ================
+Figure (sign-off, base)                        r4                 r3
+=============================================  =================  ================
+Router markers                                 8,092              11,661
+Kit deck markers                               1,869              2,340
+LVS shorts / SRAM edge faults                  435 / 2            413 / 996
+Antenna nets                                   427                414
+Setup at ss (func), endpoints                  -17.375 ns, 84     -3.635 ns, 22
+Setup at tt (func)                             -3.630 ns, 46      pass
+Hold, worst corner                             +0.043 ns (ff)     +0.046 ns (ff)
+Clock pin slew at tt                           177.6 ps, 16 pins  182.8 ps, 35 pins
+Port-register skew at ss                       0.361 ns           0.404 ns
+Slew / capacitance pins over at ss             438 / 63           746 / 59
+Placed cells, cell area                        100,306,           99,265,
+                                               719,270 um2        718,911 um2
+Power at ss (workload), static drop            128.2 mW, 0.47%    128.1 mW, 0.46%
+make check-clock (extracted, ss)               3.624 / 0.736 ns   3.609 / 0.789 ns
+SRAM clock pins                                2.978-3.452 ns     2.904-3.435 ns
+check-floorplan, check-scan, check-reset       pass               pass
+=============================================  =================  ================
 
 check-floorplan passes with its listed miss (the 68 symbol port flops
 west of the symbol pins' east end). The worst setup path runs from
@@ -152,18 +152,18 @@ The mirrored stepping (``make eco-mirror``) changed 171 cells (limit
 frozen and equiv pass. The whole target took 3 hours 47.5 minutes
 (227.5 minutes), within the five hours that the closure plan allows.
 
-=============================================  ================  ================
-Figure (sign-off, cce_eco)                     r4                r3
-=============================================  ================  ================
-Router markers / kit deck markers              8,634 / 1,955     12,143 / 2,423
-Setup at ss (func_eco)                         -17.399 ns, 100   -3.635 ns, 35
-Symbol outputs' setup at ss                    +1.746 ns         -0.450 ns
-Hold, worst corner                             +0.039 ns (ff)    +0.046 ns (ff)
-Port-register skew at ss                       0.361 ns          0.400 ns
-Clock pin slew at tt                           248.6 ps, 49 pins 284.7 ps, 59 pins
-Antenna nets                                   475               457
-LVS shorts / SRAM edge faults                  486 / 2           448 / 996
-=============================================  ================  ================
+=============================================  =================  ================
+Figure (sign-off, cce_eco)                     r4                 r3
+=============================================  =================  ================
+Router markers / kit deck markers              8,634 / 1,955      12,143 / 2,423
+Setup at ss (func_eco)                         -17.399 ns, 100    -3.635 ns, 35
+Symbol outputs' setup at ss                    +1.746 ns          -0.450 ns
+Hold, worst corner                             +0.039 ns (ff)     +0.046 ns (ff)
+Port-register skew at ss                       0.361 ns           0.400 ns
+Clock pin slew at tt                           248.6 ps, 49 pins  284.7 ps, 59 pins
+Antenna nets                                   475                457
+LVS shorts / SRAM edge faults                  486 / 2            448 / 996
+=============================================  =================  ================
 
 5 Not done
 ==========

@@ -173,18 +173,18 @@ moved; limit 1,500) and its sign-off ends SIGNOFF OPEN with routing,
 antenna, drc, lvs, slack, clocks and electrical open; frozen and equiv
 pass.
 
-=============================================  ================  ================
-Figure (sign-off, cce_eco)                     r5                r4
-=============================================  ================  ================
-Router markers / kit deck markers              4,925 / 1,270     8,634 / 1,955
-Setup at ss (func_eco)                         -3.113 ns, 180    -17.399 ns, 100
-Symbol outputs' setup at ss                    +1.439 ns         +1.746 ns
-Hold, worst corner                             +0.039 ns (ff)    +0.039 ns (ff)
-Port-register skew at ss                       0.313 ns          0.361 ns
-Clock pin slew at tt                           382.0 ps, 16 pins 248.6 ps, 49 pins
-Antenna nets                                   438               475
-LVS shorts                                     330               486
-=============================================  ================  ================
+=============================================  =================  ================
+Figure (sign-off, cce_eco)                     r5                 r4
+=============================================  =================  ================
+Router markers / kit deck markers              4,925 / 1,270      8,634 / 1,955
+Setup at ss (func_eco)                         -3.113 ns, 180     -17.399 ns, 100
+Symbol outputs' setup at ss                    +1.439 ns          +1.746 ns
+Hold, worst corner                             +0.039 ns (ff)     +0.039 ns (ff)
+Port-register skew at ss                       0.313 ns           0.361 ns
+Clock pin slew at tt                           382.0 ps, 16 pins  248.6 ps, 49 pins
+Antenna nets                                   438                475
+LVS shorts                                     330                486
+=============================================  =================  ================
 
 Its worst setup path runs from u_out_format/u_sym_queue/read_index[0] to
 u_sym_queue/data[17], whose input slew is 7.7 ns at ss after the

@@ -60,17 +60,17 @@ lower channels         86,005       31.7%             41.6%
 
 What came into the band's east half after placement (cell area, um2):
 
-=====================  ===========  ===========
-Kind                   after gplace after groute
-=====================  ===========  ===========
-u_out_format           30,497       30,773
-u_eq_lane1             15,172       15,247
-clock cells            120          14,150
-u_eq_lane0             5,354        5,429
-diodes                 0            2,560
-repair buffers         25           1,246
-port buffers           0            781
-=====================  ===========  ===========
+=====================  ============  ===========
+Kind                   after gplace  after groute
+=====================  ============  ===========
+u_out_format           30,497        30,773
+u_eq_lane1             15,172        15,247
+clock cells            120           14,150
+u_eq_lane0             5,354         5,429
+diodes                 0             2,560
+repair buffers         25            1,246
+port buffers           0             781
+=====================  ============  ===========
 
 The clock cells are 242 clkbuf_16 under clock gates, 190 clock gates of
 the symbol queue's entries, 48 cloned clkbuf_16 and the trunk drivers

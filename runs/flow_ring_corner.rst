@@ -11,17 +11,17 @@ stage, and the droute stage's last marker report (5,677 markers, of
 which 3,860 records carry a net and a box). Three clusters hold most of
 them, and each lies over one unit's cells:
 
-==========================  ========  ====================  =======================
-Cluster (um)                Records   Nets named            Cell area at groute
-==========================  ========  ====================  =======================
-x 0-150, y 400-550          962       u_ring 1,448 of       95-97% (50 um squares)
-(the ring's corner)                   about 1,900
-x 750-1,050, y 600-800      1,139     u_solver 2,113        64-89%
-(under u_smp_o0's west end)
-x 1,000-1,300, y 400-650    1,252     u_corr_lane1 2,316    55-66%, 700-800 pins
-(above the u_dec0/u_dec1                                    per 1,000 um2, as in
-mouth)                                                      the rest of the channel
-==========================  ========  ====================  =======================
+===========================  ========  ====================  =======================
+Cluster (um)                 Records   Nets named            Cell area at groute
+===========================  ========  ====================  =======================
+x 0-150, y 400-550           962       u_ring 1,448 of       95-97% (50 um squares)
+(the ring's corner)                    about 1,900
+x 750-1,050, y 600-800       1,139     u_solver 2,113        64-89%
+(under u_smp_o0's west end) 
+x 1,000-1,300, y 400-650     1,252     u_corr_lane1 2,316    55-66%, 700-800 pins
+(above the u_dec0/u_dec1                                     per 1,000 um2, as in
+mouth)                                                       the rest of the channel
+===========================  ========  ====================  =======================
 
 Markers are met1 shorts first (609, 925 and 1,069 records) and met2
 shorts. Global route reports no overflow in any of the three; its last
@@ -49,18 +49,18 @@ first / final global route overflow 200 / 264, wire 4,912 mm, 6,648
 diodes, setup at ss after the groute stage's repair and reroute
 -1.134 ns.
 
-=====  ==========================================  ==============  ==========  ===========  ==========
-Trial  Change from r3                              Overflow first  Wire (mm)   Tree stage   Setup at
-                                                   / final                     setup/hold   groute ss
-=====  ==========================================  ==============  ==========  ===========  ==========
-TA     the ring's corner (x 11-161, y 421.7-551.7)  269 / 203       4,907       +0.047 /     -3.395
-       at 0.25, the rest of the west end at 0.45                                0.214
-TB     TA, and global route keeps 0.5 of met1 and  3,573 / n/a     5,150       as TA        n/a
+=====  ===========================================  ==============  ==========  ===========  ==========
+Trial  Change from r3                               Overflow first  Wire (mm)   Tree stage   Setup at
+                                                    / final                     setup/hold   groute ss
+=====  ===========================================  ==============  ==========  ===========  ==========
+TA     the ring's corner (x 11-161, y 421.7-551.7)   269 / 203       4,907       +0.047 /     -3.395
+       at 0.25, the rest of the west end at 0.45                                 0.214
+TB     TA, and global route keeps 0.5 of met1 and   3,573 / n/a     5,150       as TA        n/a
        0.4 of met2 free over the other two
        clusters
-TC     TA, and the other two clusters held to      373 / 347       5,177       -0.005 /     -2.007
-       0.50 at placement                                                       0.277
-=====  ==========================================  ==============  ==========  ===========  ==========
+TC     TA, and the other two clusters held to       373 / 347       5,177       -0.005 /     -2.007
+       0.50 at placement                                                        0.277
+=====  ===========================================  ==============  ==========  ===========  ==========
 
 TA: the corner's 50 um squares read 41-76% at the groute stage (r3
 95-97%); the strip along u_pilot's top edge east of it stays at 86-102%.

@@ -16,17 +16,17 @@ horizontal layers that cross a vertical line inside the middle channel
 (y 420 to 812 um), against the tracks that the global route offers over
 that height after its layer adjustments (met1 0.20, met3 0.10).
 
-==========  ============  ============  =========================
-Line x (um) met1 guides   met3 guides   Where
-==========  ============  ============  =========================
-300         485           188           west end
-900         733           509           cluster under u_smp_o0
-1,100       764           483           both clusters
-1,200       778           486           cluster above the mouth
-1,500       606           303           east of the clusters
-1,800       527           231           equalizer lanes (clean)
-tracks      about 922     about 519
-==========  ============  ============  =========================
+===========  ============  ============  =========================
+Line x (um)  met1 guides   met3 guides   Where
+===========  ============  ============  =========================
+300          485           188           west end
+900          733           509           cluster under u_smp_o0
+1,100        764           483           both clusters
+1,200        778           486           cluster above the mouth
+1,500        606           303           east of the clusters
+1,800        527           231           equalizer lanes (clean)
+tracks       about 922     about 519
+===========  ============  ============  =========================
 
 met3 is at 90 to 98% of its tracks over all of x 900 to 1,200 um and met1
 at about 80%, while met1 also gives the pin access of a channel at 60%

@@ -35,15 +35,15 @@ at ff on placement parasitics. "Stripped" is that database with the
 delay cells taken off every scan link, as the links stand before repair,
 and the restitch ran on it.
 
-=====================================  ==========  ==========  ============
-Figure                                 As built    Stripped    Restitched
-=====================================  ==========  ==========  ============
-Links across clock leaves              5,504       5,504       1,612
-core_clk worst hold on a link (ns)     +0.048      -0.186      -0.155
-core_clk links below 0 (TNS, ns)       0           66 (-3.72)  20 (-0.94)
-ring_clk worst hold (ns), links < 0    +0.107, 0   -1.295, 163 -1.295, 163
-Q to SCD wire, half-perimeter (mm)     144.8       144.8       170.4
-=====================================  ==========  ==========  ============
+=====================================  ==========  ===========  ============
+Figure                                 As built    Stripped     Restitched
+=====================================  ==========  ===========  ============
+Links across clock leaves              5,504       5,504        1,612
+core_clk worst hold on a link (ns)     +0.048      -0.186       -0.155
+core_clk links below 0 (TNS, ns)       0           66 (-3.72)   20 (-0.94)
+ring_clk worst hold (ns), links < 0    +0.107, 0   -1.295, 163  -1.295, 163
+Q to SCD wire, half-perimeter (mm)     144.8       144.8        170.4
+=====================================  ==========  ===========  ============
 
 The whole clock tree stage with and without the restitch, from the
 flow's detailed placement database, gave 5,772 and 2,059 links across
