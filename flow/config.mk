@@ -152,8 +152,11 @@ export TRUNK_LENGTH_MAX    = 1400
 export CLOCK_WINDOW        = 0.30
 # The tree balanced again at the groute stage on the global route's
 # parasitics, where the trunk wires take their detours round the macros
-# (flow/groute.tcl)
-export CLOCK_BALANCE_AT_GROUTE = 1
+# (flow/groute.tcl). Off: on closure run r6 the routed tree read 3.678 ns
+# of insertion and 1.005 ns of skew against r5's 3.734 and 0.932, and
+# setup at ss -1.599 ns against -0.943, since the global route moves the
+# tree's long wires from one full route to the next (runs/flow_clock_groute.rst)
+export CLOCK_BALANCE_AT_GROUTE = 0
 # Scan chains restitched by clock leaf after the tree (flow/scan_restitch.tcl):
 # off, since on run x16 it saved 7 of 902 hold buffers and raised the first
 # global route's overflow from 693 to 1,087

@@ -98,6 +98,8 @@ set reports [file dirname $::env(OUT_DB)]/reports
 # TG the sinks read 2.777 to 3.338 ns after the balance and 2.793 to
 # 3.400 ns on the final route; balanced on the final route instead (TG4),
 # 2.790 to 3.388 ns, with setup at ss -1.091 ns against TG's -0.574 ns.
+# The setting is off: on closure run r6 the balance did not hold on the
+# routed layout (flow/config.mk).
 if {$::env(CLOCK_BALANCE_AT_GROUTE)} {
     source flow/clock_balance.tcl
     set ::half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]

@@ -151,6 +151,10 @@ Final, full route (TG4)       groute     -1.091    -6.417    -0.148     207     
 Committed order (TG5)         groute     -0.490    -19.204   -0.002     175       n/a      560,176     flow_clock_groute.rst
 Second balance (TG6)          groute     -0.912    -23.522   -0.039     252       n/a      560,176     flow_clock_groute.rst
 Centre limit 50% (TD)         cts        -0.487    -2.926    0.051      n/a       n/a      560,176     flow_clock_groute.rst
+Closure (r6)                  cts        -0.056    -0.558    0.030      n/a       n/a      560,176     flow_closure_r6.rst
+Closure (r6)                  groute     -0.490    -19.204   -0.002     175       n/a      560,176     flow_closure_r6.rst
+Closure, ten iterations (r6)  droute     -0.490    -13.225   -0.010     175       3,677    560,176     flow_closure_r6.rst
+Closure, timing ECO (r6)      sign-off   -1.599    n/a       n/a        n/a       n/a      560,176     flow_closure_r6.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers

@@ -109,11 +109,16 @@ route that the stage writes, 3.388 to 3.557 ns of insertion and 0.598 to
 0.816 ns of skew (TG3 aside, whose nets without guides read early). The global route takes the tree's long wires on other
 paths from one full route to the next, even over the same netlist
 (TG6), so a balance read on one route holds on the next only to about
-0.2 ns. TG5's order was committed, since it gives the best setup of the
-orders whose every net keeps its guides; its routed figures are those of
-closure run r6 (runs/flow_closure_r6.rst). Holding the tree's wires to
-the paths that the balance reads, for example by routing the tree's nets
-first and keeping their guides, was not tried.
+0.2 ns. TG5's order was committed (b0fce50), since it gives the best setup of
+the orders whose every net keeps its guides, and closure run r6 built it
+from a clean checkout (runs/flow_closure_r6.rst). On r6's routed and
+extracted layout the tree read 3.678 ns of insertion and 1.005 ns of
+skew (r5 3.734 and 0.932), setup at ss -1.599 ns (r5 -0.943) and
+port-register skew 0.581 ns (r5 0.317), so the setting
+CLOCK_BALANCE_AT_GROUTE is off again, and the code stays for a tree
+whose wires hold their paths. Holding the tree's wires to the paths that
+the balance reads, for example by routing the tree's nets first and
+keeping their guides, was not tried.
 
 4 Trial TD: density limit over the centre
 =========================================
@@ -131,8 +136,8 @@ continued; its route is not known.
 5 Not done
 ==========
 
-- No trial was routed in detail; the closure run that follows is the
-  change's detailed route and extraction.
+- No trial was routed in detail; closure run r6 is the change's
+  detailed route and extraction.
 - Clock nets still take part in the groute stage's antenna repair; the
   diodes on the trunk nets are in the parasitics that the balance reads,
   but they were not kept off.
