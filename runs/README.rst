@@ -154,7 +154,7 @@ Centre limit 50% (TD)         cts        -0.487    -2.926    0.051      n/a     
 Closure (r6)                  cts        -0.056    -0.558    0.030      n/a       n/a      560,176     flow_closure_r6.rst
 Closure (r6)                  groute     -0.490    -19.204   -0.002     175       n/a      560,176     flow_closure_r6.rst
 Closure, ten iterations (r6)  droute     -0.490    -13.225   -0.010     175       3,677    560,176     flow_closure_r6.rst
-Closure, timing ECO (r6)      sign-off   -1.599    n/a       n/a        n/a       n/a      560,176     flow_closure_r6.rst
+Closure, timing ECO (r6)      sign-off   -1.599    n/a       n/a        n/a       1,344    560,176     flow_closure_r6.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers

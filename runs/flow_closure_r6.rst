@@ -33,9 +33,10 @@ eco (hold repair and its route)             11.4      168.2
 final, GDS                                  1.1       169.3
 ==========================================  ========  ============
 
-The run was read up to the base's sign-off and the project's checks; the
-mirrored stepping's ECO and sign-off had not ended when the record was
-written, and its figures are not given here.
+After the final GDS came the hand-off views, the base's sign-off, the
+project's checks and the mirrored stepping with its sign-off; the whole
+run ended after 228.3 minutes (r5 189.3), within the five-hour bound. The
+detailed route took 16 minutes more than r5's with the same placement.
 
 2 Layout figures
 ================
@@ -96,6 +97,7 @@ Figure (sign-off, base)                        r6                 r5
 =============================================  =================  ================
 Router markers                                 5,627              4,454
 Router's own short check                       1,461 shorts       957 shorts
+Kit deck markers                               1,344              1,179
 LVS shorts                                     244                268
 Antenna nets                                   379                390
 Setup at ss (func), endpoints                  -1.599 ns, 241     -0.943 ns, 153
@@ -107,7 +109,14 @@ SRAM clock pins                                3.273-3.487 ns     2.834-3.169 ns
 check-floorplan, check-scan, check-reset       pass               pass
 =============================================  =================  ================
 
-The worst setup path is r5's, from u_eq_lane0/tag_line[219] into the
+The mirrored stepping changed 167 cells (r5 161) and its sign-off ends
+SIGNOFF OPEN with routing, antenna, drc, lvs, slack, clocks and
+electrical open: setup at ss -4.130 ns (r5 -3.113) on r5's path from
+u_sym_queue/read_index[0] to u_sym_queue/data[17], port-register skew
+0.586 ns and clock pin slew 458.35 ps at tt on 22 pins (r5 0.313 ns and
+382.0 ps on 16).
+
+The worst setup path of the base is r5's, from u_eq_lane0/tag_line[219] into the
 enable of u_out_format/u_sym_queue/g_entry[10].u_gate/u_cell_region13.
 check-clock's latest sink is u_corr_lane1/total_ca_re[3] (3.678 ns) and
 its earliest u_eq_lane0/eq_res_i[2] (2.672 ns): the balance that the
@@ -126,7 +135,9 @@ off the groute stage runs r5's commands).
 - The check-clock miss was not read further than its worst sinks; the
   balance's drift between full global routes (runs/flow_clock_groute.rst)
   is the cause that the trials show.
-- The kit deck's DRC count and the mirrored stepping were not read.
+- The kit deck's markers were counted but not read by place (m1.2 979,
+  m2.2 269, m1.7 38, m3.2 28, m1.1 15, ct.2 8 and others); r6's
+  runs/signoff.csv and routed picture were not committed.
 - The timing ECO stage's legalization does not hold unchanged cells in
   place (for example by setting them LOCKED around detailed_placement);
   that was not tried.
