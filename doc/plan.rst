@@ -131,9 +131,9 @@ A segment that fails the floor or the weight keeps the previous weight (Section 
 4.4 Schedule
 ------------
 
-A pass starts when all of the following hold. The rules keep the solver's single holding register from being overwritten and the decision memories from being read and written in one cycle.
+A pass starts when all of the following hold. The rules keep a lane's drain registers from being overwritten before the solver has read them and the decision memories from being read and written in one cycle.
 
-- The solver's input holding register is empty.
+- No drained set is waiting for its first read beat, and the solver's holding register is empty (Section 4.8).
 - For P1R, P2 and P3, the solves of segments 0 and 1 of the previous correlating pass are complete.
 - For P2 and P3, the last decision write of the previous pass has completed at least one cycle earlier.
 - For P1, a full burst buffer is waiting.
@@ -172,6 +172,42 @@ P1R re-slices only the segments that exist, so a one-segment burst re-slices seg
 The correlations are exact and all rounding is in the solver and equalizer. The model compares the solver's gains against a double-precision least-squares solution of the same segment totals in P1, P2 and P3. The error is the complex magnitude of each gain's error, and the bound is 1% of the larger exact gain's magnitude plus 2^-12 for every segment that passes the floor and whose exact gains lie inside the Q2.13 range. The model's accuracy test holds every case to it.
 
 Two limits of the algorithm itself are known. The P1 estimate from pilots alone carries a relative error of about a_d / (a_p sqrt(128)), because the user's own data acts as noise, and hard decisions remove only part of it in each pass. 8PSK therefore needs the weak user well below the strong one or a high pilot fraction: at 30 dB SNR with the weak user 12 dB down the 8PSK symbol error rate after P3 is 2 to 9% at code 2 and under 0.5% at codes 6 and 7, while QPSK is free of errors at every code. Second, when the stronger user changes at segment f, P2 and P3 build the old user's reference from decisions sliced with the old user's weight, so the change reaches the output up to six segments late.
+
+4.8 Segment loop transfers
+--------------------------
+
+The segment totals travel from the correlator lanes to the solver, and the weight sets from the solver to the equalizer lanes, over narrow buses. The lanes and the solver stand far apart in the middle channel, and a full-width transfer in one cycle would take 384 drain wires and 98 weight wires across its centre.
+
+Each correlator lane has two sets of drain registers, selected by the parity of the segment index, each holding the eight totals and the tag (pass, segment, last segment of the burst). A partial last segment of 2 to 126 symbols drains 1 to 63 cycles after the segment before it, so the earlier set must stay intact until the solver has read it. Both lanes load their sets on the same edge, and lane 0 raises drain_valid with the set's parity for one cycle. The solver reads a set in four beats of two totals each, with lane 0 and lane 1 summed as they arrive. It drives reading, the parity and the beat index to both lanes from its own registers, and while reading is low each lane shows the first beat of its newest set. The beats are listed below.
+
+====  ===================  ===============================
+Beat  Totals               Destination in the solver
+====  ===================  ===============================
+0     G11, G22, tag        holding register
+1     G12 re, G12 im       working registers, at the start
+2     c_A re, c_A im       working registers
+3     c_B re, c_B im       working registers
+====  ===================  ===============================
+
+The first beat is taken in the cycle after the drain when the solver has no solve in the next cycle, which is exactly where the whole drain was captured before, and the solve starts on the second beat. Otherwise the set waits, and its first beat is read in the last step of the running solve. The solver keeps a waiting bit for each parity and the parity of the older waiting set, so two drains are read in the order in which they arrived. The Gram terms are scaled in the step after the start as before. The correlation totals arrive in steps -1 and 0, their exponent is taken in step 1 and they are scaled in step 2, one step before the multiplier first reads them. Every solve therefore starts and ends on the same edge as with a one-cycle drain, and the pass-start rule of Section 4.4 sees the same holding-register state in every cycle.
+
+A weight set is 98 bits: valid, strong, h_A, h_B and w. The solver sends it in two beats of 49 bits on one bus shared by both equalizer lanes, with a beat strobe, a beat index and the bank select. Beat 0 carries valid, h_A and the real part of h_B, and beat 1 carries strong, the imaginary part of h_B and w. Each equalizer lane keeps beat 0 in a load register beside its banks and copies the load register and beat 1 into the selected bank on the edge that takes beat 1, so a bank never holds half of one set and half of another. At a pass start the solver sends saved set 0 and then saved set 1, four beats in all.
+
+The budgets below count edges of core_clk. The segment loop runs from the edge that loads a lane's drain registers for segment s to the edge that loads the bank for segment s + 2. Its deadline is 61 edges, because with two lanes and a full segment s + 1 the first word of segment s + 2 reaches the first equalizer stage that reads the bank 62 edges after that drain. The pass start runs from the edge that raises pass_load to the edge that loads bank 0, and the first word of the pass reads bank 0 one edge after the deadline of 7.
+
+===================================  ===========  ===========  ========
+Step                                 Release 1.0  Release 1.1  Deadline
+===================================  ===========  ===========  ========
+Drain to first beat held             1            1
+First beat to solve start            1            1
+Solve start to weight set sent       44           44
+Weight set sent to bank load         1            2
+Drain to bank load                   47           48           61
+pass_load to bank 0 load             2            3            7
+pass_load to bank 1 load             3            5
+===================================  ===========  ===========  ========
+
+No solve may send its result during the four beats of a pass load. A result and a pass load never meet, because a pass starts only after the drains of the previous pass have reached the holding register, the solves of segments 0 and 1 are complete, and the last two segments of a pass write no bank. The RTL asserts the loop deadline, the pass-start deadline, the separation of results and loads, the read order and that no drain set is overwritten before it is read, each at its exact edge. The symbol stream, the records, smp_ready and the burst period are the same as with one-cycle transfers in every cycle.
 
 5 Bursts
 ========
