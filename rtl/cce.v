@@ -202,6 +202,8 @@ module cce (
   wire [31:0] rec_data;
 
   // Equalizer results
+  wire        eq_next_valid;
+  wire [1:0]  eq_next_pass;
   wire        eq_valid;
   wire [1:0]  eq_pass;
   wire [3:0]  eq_seg;
@@ -225,6 +227,8 @@ module cce (
   // segment-first flag are left unread.
   /* verilator lint_off UNUSEDSIGNAL */
   wire        eq_seg_first;
+  wire        lane1_eq_next_valid;
+  wire [1:0]  lane1_eq_next_pass;
   wire        lane1_eq_valid;
   wire [1:0]  lane1_eq_pass;
   wire [3:0]  lane1_eq_seg;
@@ -621,6 +625,8 @@ module cce (
     .ws_index       (ws_index),
     .bank_sel       (bank_sel),
     .ws_data        (ws_data),
+    .eq_next_valid  (eq_next_valid),
+    .eq_next_pass   (eq_next_pass),
     .eq_valid       (eq_valid),
     .eq_pass        (eq_pass),
     .eq_seg         (eq_seg),
@@ -660,6 +666,8 @@ module cce (
     .ws_index       (ws_index),
     .bank_sel       (bank_sel),
     .ws_data        (ws_data),
+    .eq_next_valid  (lane1_eq_next_valid),
+    .eq_next_pass   (lane1_eq_next_pass),
     .eq_valid       (lane1_eq_valid),
     .eq_pass        (lane1_eq_pass),
     .eq_seg         (lane1_eq_seg),
@@ -686,8 +694,8 @@ module cce (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_enable    (scan_enable),
-    .eq_valid       (eq_valid),
-    .eq_pass        (eq_pass),
+    .eq_next_valid  (eq_next_valid),
+    .eq_next_pass   (eq_next_pass),
     .eq_burst_first (eq_burst_first),
     .eq_burst_last  (eq_burst_last),
     .eq_strong      (eq_strong),

@@ -29,6 +29,8 @@ module cce_eq_lane (
     input  wire        bank_sel,
     input  wire [48:0] ws_data,
 
+    output wire        eq_next_valid,
+    output wire [1:0]  eq_next_pass,
     output wire        eq_valid,
     output wire [1:0]  eq_pass,
     output wire [3:0]  eq_seg,
@@ -179,6 +181,10 @@ module cce_eq_lane (
     always @(posedge pipe_clk) begin
         tag_line <= {tag_line[TAG_WIDTH*(EQ_LATENCY-1)-1:0], st_tag};
     end
+
+    // the word one stage ahead of the outputs
+    assign eq_next_valid = valid_line[EQ_LATENCY-2];
+    assign eq_next_pass  = tag_line[TAG_WIDTH*(EQ_LATENCY-1)-1 -: 2];
 
     assign eq_valid = valid_line[EQ_LATENCY-1];
     assign {eq_pass, eq_seg, eq_word, eq_seg_first, eq_seg_last, eq_burst_first, eq_burst_last} = tag_line[TAG_WIDTH*EQ_LATENCY-1 -: TAG_WIDTH];

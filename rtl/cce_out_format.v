@@ -10,8 +10,8 @@ module cce_out_format #(
     input  wire        rst_n,
     input  wire        scan_enable,
 
-    input  wire        eq_valid,
-    input  wire [1:0]  eq_pass,
+    input  wire        eq_next_valid,
+    input  wire [1:0]  eq_next_pass,
     input  wire        eq_burst_first,
     input  wire        eq_burst_last,
     input  wire        eq_strong,
@@ -48,7 +48,19 @@ module cce_out_format #(
     // Symbol beats
     // =======================================================================
 
-    wire        beat_push = eq_valid & (eq_pass == PASS_P3);
+    // The push is registered here from the equalizer's last stage but one,
+    // so the queue's write enables, which gate clocks, start at a local
+    // register instead of a register in the middle channel.
+    reg         beat_push;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_push <= 1'b0;
+        end else begin
+            beat_push <= eq_next_valid & (eq_next_pass == PASS_P3);
+        end
+    end
+
     wire [66:0] beat = {eq_strong, eq_burst_last, eq_burst_first,
                         lane1_res_q, lane1_res_i, lane0_res_q, lane0_res_i,
                         lane1_soft_q, lane1_soft_i, lane0_soft_q, lane0_soft_i};
