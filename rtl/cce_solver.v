@@ -793,7 +793,40 @@ module cce_solver (
   wire load_keep   = load_valid && !clear_saved;
   wire send        = load_any || bank_write;
 
-  reg         ws_valid;
+  // The beats are taken from the saved sets or the results, which hold
+  // still for at least two cycles after a send, so only the weight's
+  // imaginary part, which is the shifter's output, needs a register.
+  reg  [15:0] weight_im;
+  reg  [1:0]  ws_source;
+  reg         ws_keep;
+
+  localparam [1:0] SOURCE_SAVED0 = 2'd0;
+  localparam [1:0] SOURCE_SAVED1 = 2'd1;
+  localparam [1:0] SOURCE_RESULT = 2'd2;
+
+  wire weight_clk;
+
+  cce_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (bank_write),
+    .scan_enable (scan_enable),
+    .gated_clk   (weight_clk)
+  );
+
+  always @(posedge weight_clk) begin
+    weight_im <= shift_out;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ws_source <= SOURCE_SAVED0;
+      ws_keep   <= 1'b0;
+    end else if (send) begin
+      ws_source <= load_any ? {1'b0, load_index} : SOURCE_RESULT;
+      ws_keep   <= load_any ? load_keep : 1'b1;
+    end
+  end
+
   reg         ws_strong;
   reg  [15:0] ws_ha_re;
   reg  [15:0] ws_ha_im;
@@ -802,35 +835,36 @@ module cce_solver (
   reg  [15:0] ws_w_re;
   reg  [15:0] ws_w_im;
 
-  wire ws_clk;
-
-  cce_clock_gate u_ws_gate (
-    .clk         (clk),
-    .enable      (send),
-    .scan_enable (scan_enable),
-    .gated_clk   (ws_clk)
-  );
-
-  always @(posedge ws_clk) begin
-    if (load_any) begin
-      ws_valid  <= load_keep;
-      ws_strong <= load_keep && (load_index ? saved1_strong : saved0_strong);
-      ws_ha_re  <= load_keep ? (load_index ? saved1_ha_re : saved0_ha_re) : 16'd0;
-      ws_ha_im  <= load_keep ? (load_index ? saved1_ha_im : saved0_ha_im) : 16'd0;
-      ws_hb_re  <= load_keep ? (load_index ? saved1_hb_re : saved0_hb_re) : 16'd0;
-      ws_hb_im  <= load_keep ? (load_index ? saved1_hb_im : saved0_hb_im) : 16'd0;
-      ws_w_re   <= load_keep ? (load_index ? saved1_w_re : saved0_w_re) : 16'd0;
-      ws_w_im   <= load_keep ? (load_index ? saved1_w_im : saved0_w_im) : 16'd0;
-    end else begin
-      ws_valid  <= 1'b1;
-      ws_strong <= b_stronger;
-      ws_ha_re  <= ha_re;
-      ws_ha_im  <= ha_im;
-      ws_hb_re  <= hb_re;
-      ws_hb_im  <= hb_im;
-      ws_w_re   <= weight_re;
-      ws_w_im   <= shift_out;
-    end
+  always @(*) begin
+    case (ws_source)
+      SOURCE_SAVED0: begin
+        ws_strong = saved0_strong;
+        ws_ha_re  = saved0_ha_re;
+        ws_ha_im  = saved0_ha_im;
+        ws_hb_re  = saved0_hb_re;
+        ws_hb_im  = saved0_hb_im;
+        ws_w_re   = saved0_w_re;
+        ws_w_im   = saved0_w_im;
+      end
+      SOURCE_SAVED1: begin
+        ws_strong = saved1_strong;
+        ws_ha_re  = saved1_ha_re;
+        ws_ha_im  = saved1_ha_im;
+        ws_hb_re  = saved1_hb_re;
+        ws_hb_im  = saved1_hb_im;
+        ws_w_re   = saved1_w_re;
+        ws_w_im   = saved1_w_im;
+      end
+      default: begin
+        ws_strong = b_stronger;
+        ws_ha_re  = ha_re;
+        ws_ha_im  = ha_im;
+        ws_hb_re  = hb_re;
+        ws_hb_im  = hb_im;
+        ws_w_re   = weight_re;
+        ws_w_im   = weight_im;
+      end
+    endcase
   end
 
   // two beats a set, the bank is loaded with the second
@@ -851,8 +885,11 @@ module cce_solver (
     end
   end
 
-  assign ws_data = ws_index ? {ws_strong, ws_hb_im, ws_w_re, ws_w_im}
-                            : {ws_valid, ws_ha_re, ws_ha_im, ws_hb_re};
+  // an invalid set is sent as zeros
+  wire [48:0] ws_first  = {ws_keep, ws_ha_re, ws_ha_im, ws_hb_re};
+  wire [48:0] ws_second = {ws_strong, ws_hb_im, ws_w_re, ws_w_im};
+
+  assign ws_data = (ws_index ? ws_second : ws_first) & {49{ws_keep}};
 
   // =========================================================================
   // Deadline checks
