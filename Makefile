@@ -71,7 +71,7 @@ $(FLOW_BUILD)/$(3): $(FLOW_STAMPS)/$(1).md5
 	@test -f $$@
 endef
 
-$(eval $(call stage,floorplan,$(FLOW_BUILD)/1_synth.v,2_floorplan.odb,$(SRAM_VIEWS) $(FLOW_SDC),$(CORE_UTIL_TARGET) $(CORE_ASPECT) $(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN) $(NORTH_BAND) $(MIDDLE_CHANNEL_MIN)))
+$(eval $(call stage,floorplan,$(FLOW_BUILD)/1_synth.v,2_floorplan.odb,$(SRAM_VIEWS) $(FLOW_SDC),$(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN) $(NORTH_BAND) $(MIDDLE_CHANNEL_MIN)))
 $(eval $(call stage,macros,$(FLOW_BUILD)/2_floorplan.odb,3_macros.odb,,$(MACRO_EDGE_GAP) $(MACRO_CHANNEL_MIN) $(MACRO_HALO) $(MACRO_PIN_CLEARANCE) $(NORTH_BAND) $(MOUTH_DEPTH)))
 $(eval $(call stage,pins,$(FLOW_BUILD)/3_macros.odb,4_pins.odb,,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stage,tapcells,$(FLOW_BUILD)/4_pins.odb,5_tapcells.odb,,$(MACRO_HALO)))

@@ -67,10 +67,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 6400
 # -----------------------------------------------------------------------------
 # Floorplan and placement
 # -----------------------------------------------------------------------------
-# At 1.8 rather than 2.0 the same area gives the middle channel 62 um more
-# height, taken from the vertical channels, which hold little logic
+# The core was sized at RTL freeze for 45% of the area outside the macros at
+# 1.8:1, which gives the middle channel 62 um more height than 2:1, and the
+# outline stays there since. Later netlists report their own utilization.
 export CORE_UTIL_TARGET   = 0.45
-export CORE_ASPECT        = 1.8
+export CORE_WIDTH         = 2355.20
+export CORE_HEIGHT        = 1308.32
 export DIE_MARGIN         = 10
 export NORTH_BAND         = 90
 export MIDDLE_CHANNEL_MIN = 150

@@ -60,26 +60,28 @@ odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 # =============================================================================
 # Outline
 # =============================================================================
-# The core is sized for the target utilization of the standard cells over the
-# area left by the macros, then widened to the lower macro row with its
-# channels and raised to both rows with the band and the middle channel
+# The core keeps the outline of the RTL freeze. It must still hold the lower
+# macro row with its channels and both rows with the band and the middle
+# channel.
 lassign $macro_size(sky130_sram_2kbyte_1rw1r_32x512_8) big_width big_height
 lassign $macro_size(sky130_sram_1kbyte_1rw1r_32x256_8) small_width small_height
 
 set edge_gap $::env(MACRO_EDGE_GAP)
-set core_area [expr {$cell_area / $::env(CORE_UTIL_TARGET) + $macro_area}]
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 set lower_row_width [expr {3 * $small_width + $big_width + 2 * $edge_gap + 3 * $::env(MACRO_CHANNEL_MIN) + 4 * 0.46}]
 set upper_row_width [expr {3 * $big_width + 2 * $edge_gap + 2 * $::env(MACRO_CHANNEL_MIN)}]
-set core_width [expr {max(sqrt($::env(CORE_ASPECT) * $core_area), $lower_row_width, $upper_row_width)}]
-
 set rows_height [expr {$edge_gap + $big_height + $big_height + $::env(NORTH_BAND) + $::env(MIDDLE_CHANNEL_MIN)}]
-set core_height [expr {max($core_area / $core_width, $rows_height)}]
+if {$core_width < max($lower_row_width, $upper_row_width) || $core_height < $rows_height} {
+    error [format "floorplan: core %.2f x %.2f um cannot hold the macro rows (%.2f x %.2f um)" \
+        $core_width $core_height [expr {max($lower_row_width, $upper_row_width)}] $rows_height]
+}
 
 set site_width  0.46
 set site_height 2.72
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $site_height) * $site_height}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $site_height - 1e-6) * $site_height}]
 
 set margin [expr {ceil($::env(DIE_MARGIN) / $site_height) * $site_height}]
 set die_width  [expr {$core_width + 2 * $margin}]
