@@ -110,3 +110,69 @@ M4     minor     Macros turned by 90 degrees: two rows of turned  Not used: orie
                  parallel to the block's met5 straps, which
                  cannot cross them to connect.
 =====  ========  ===============================================  ===============================================  ===============================================
+
+4 Routability rework
+====================
+
+Release 1.0's detailed route stops in the middle of the middle channel, where most of the crossing nets belong to the units themselves and the solver and correlator lane 1 stretch across the centre (run record 'The two clusters left after r4: the channel's centre cut'). The rework narrows the drain and weight buses, measures the units' spread at global placement and moves the clock pin. Its plan was reviewed against the requirements and the cycle schedule before the RTL was written. Findings R16 to R21 come from the review of the rework's outline, and N1 to N5 from the review of the detailed design in Section 4.8 of the specification, whose first draft they corrected.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+ID     Severity  Failing case                                     Fix                                              Covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+R16    serious   A 130-symbol burst: segment 1 (2 symbols)        Two drain register sets per lane, selected by    cce_solver assertions on overwrites and read
+                 drains one cycle after segment 0, so a single    segment parity; the solver reads the older       order; bench test=lengths (130, 1,026 and 1,922
+                 drain register per lane is overwritten while a   waiting set first.                               symbols); with one set the overwrite assertion
+                 narrow bus still reads segment 0's totals; the                                                    fails on test=lengths (run record 'Narrow
+                 solve mixes two segments, or solved0 and                                                          segment-loop buses')
+                 solved1 never rise.
+R17    serious   The segment loop has 61 edges from the drain to  Two totals a beat, with the first beat taken     cce_solver assertion at edge 61 on every bench
+                 the bank load and release 1.0 uses 47; one       where the whole drain was taken before, so the   run; with the result held 13 more edges the
+                 component a cycle, a 16-bit weight bus and a     solve keeps its edges; the weight set in two     bench passes bit for bit, with 14 the assertion
+                 copy stage take all the spare edges, and one     49-bit beats; the loop takes 48 edges.           fails (run record 'Narrow segment-loop buses')
+                 more stage strips the first word of segment s +
+                 2 with the weights of s - 2.
+R18    serious   At a pass start bank 0 must be loaded within 7   Saved set 0 first in two 49-bit beats; bank 0    cce_solver assertion at edge 7 on every bench
+                 edges of pass_load; both saved sets sent in      loads 3 edges after pass_load and bank 1 after   run; delayed by 4 edges the bench passes, by 5
+                 turn over a 16-bit bus take 7 beats and the      5.                                               the assertion fails (run record 'Narrow
+                 first beat of P3 and P1R uses P2's segment-12                                                     segment-loop buses')
+                 set.
+R19    serious   The core_clk pin stands above the upper row's    Clock and reset pins over an upper channel,      make check-clock on the routed, extracted
+                 middle macro, so every trunk to the middle       trunks straight down the channels, balance on    layout; global-route trials (run record
+                 channel detours at least 340 um round it;        routed clock parasitics.                         'core_clk pin over an upper channel')
+                 routing the clock first keeps the detour.
+R20    serious   Unit regions built from the macro ports cover    Narrow buses first and the units' extents        make placement-spread before and after; check-
+                 the sites that the 224 SRAM capture flops need   measured at global placement; guides only where  floorplan; legalization without failures (run
+                 within 100 um of dout0, and run e1's fences      a unit still stretches, every cell keeping a     record 'Unit spread at global placement')
+                 locked other cells out and scattered the top-    home and the capture flops outside all regions.
+                 level cells (184 without a site).
+R21    minor     The weight set is 98 bits, not 97; the 80% gate  98 bits (valid, strong, h_A, h_B, w) in two      Specification Section 4.8; global-route track
+                 named met3 only while met1 stands at 83% at x    beats of 49; the global-route gate reads met1    use (run record 'Unit spread at global
+                 1,100 um; trunks without diodes need another     and met3; trunks are protected by layer changes  placement'); antenna check
+                 antenna fix.                                     where the router allows.
+N1     minor     The first budget table counted the solve as 45   Table taken from the RTL: 47 edges in release    cce_solver loop assertion (R17)
+                 edges from its start to the weight set sent and  1.0, 48 now, deadline 61.
+                 the loop as 48 edges; the RTL gives 44 and 47,
+                 and an assertion taken from the table would
+                 fire on every segment.
+N2     minor     With all four beats read before the solve        The solve starts on the second beat and the      Port comparison: every bench run gives the same
+                 starts, every solve starts 4 edges later; each   correlation totals are scaled in step 2, so      smp_ready, symbol, record and ring values in
+                 pass boundary that waits for a solve moves by 4  every solve starts and ends on its release 1.0   every cycle as release 1.0 (run record 'Narrow
+                 cycles, so bursts of 128 to 256 symbols and      edge.                                            segment-loop buses')
+                 bursts with a last segment of 2 to 86 symbols
+                 come out later (130 symbols: 545 to 557 cycles
+                 a burst).
+N3     minor     The read-start rule did not exclude a read in    A read takes its first beat only with no read    cce_solver assertions on the beat order and
+                 progress, and during the beats the holding       in progress and the holding register empty.      overwrites; bench test=lengths
+                 register reads empty; for 130 symbols segment
+                 1's read would start in the middle of segment
+                 0's.
+N4     minor     No locked case has a last segment of 3 to 7      None in the locked testbench; the assertions     Not covered by a bench case; listed as a gap
+                 words (134 to 142 symbols), where a drain meets  guard those cycles.                              (run record 'Narrow segment-loop buses')
+                 the third or fourth beat or a solve start; the
+                 lengths case has last segments of 1, 2 and 64
+                 words only.
+N5     minor     The drain tag needs the last segment's index,    The tag (pass, segment, last segment index, 10   bench test=lengths; cce_solver bank-write rule
+                 not a flag, because the bank write compares s +  bits) comes from lane 0 with beat 0.             unchanged
+                 2 with it; the first draft did not say how the
+                 tag reaches the solver.
+=====  ========  ===============================================  ===============================================  ===============================================

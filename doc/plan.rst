@@ -371,7 +371,7 @@ Full scan uses eight core_clk chains on scan_in[7:0] and one ring_clk chain on s
 9 Floorplan
 ===========
 
-Utilization is the synthesized standard-cell area over the core area less the macro footprints. Every flop is counted at the area of its scan twin, because scan flops replace the plain ones before placement, so the placed netlist starts at this utilization. The core is 1.8:1 with its long side north, at 45% by this measure. The lower row needs 2,324 um of width with its 60 um channels, and a core of 1.8:1 is 2,355 um wide, so the area that a 2:1 core would put into the vertical channels goes to the middle channel, which is 370 um high instead of 322 um. The macros form two rows with their port-0 pins facing a middle channel that holds the lanes, solver, sequencer and memory interface registers. The upper row, below a north band for the port registers and output FIFOs, holds u_smp_e0, u_smp_o0 and u_smp_e1 with port 0 facing south. The lower row, on the south edge, holds u_pilot, u_dec0, u_dec1 and u_smp_o1 with port 0 facing north. A macro stands 10 um off any core edge that its port-1 pins face. The north band is 90 um high, so that the output formatter's queues route inside it rather than over the upper macros.
+Utilization is the synthesized standard-cell area over the core area less the macro footprints. Every flop is counted at the area of its scan twin, because scan flops replace the plain ones before placement, so the placed netlist starts at this utilization. The core is 1.8:1 with its long side north and was sized at 45% by this measure for the netlist of the RTL freeze. Its outline (core 2,355.20 by 1,308.32 um, die 2,376.96 by 1,330.08 um) is fixed since, and the netlist with the narrow segment-loop buses of Section 4.8 stands at 45.8% inside it. The lower row needs 2,324 um of width with its 60 um channels, and a core of 1.8:1 is 2,355 um wide, so the area that a 2:1 core would put into the vertical channels goes to the middle channel, which is 370 um high instead of 322 um. The macros form two rows with their port-0 pins facing a middle channel that holds the lanes, solver, sequencer and memory interface registers. The upper row, below a north band for the port registers and output FIFOs, holds u_smp_e0, u_smp_o0 and u_smp_e1 with port 0 facing south. The lower row, on the south edge, holds u_pilot, u_dec0, u_dec1 and u_smp_o1 with port 0 facing north. A macro stands 10 um off any core edge that its port-1 pins face. The north band is 90 um high, so that the output formatter's queues route inside it rather than over the upper macros.
 
 Global placement runs at a target density of 0.65. At the placer's own uniform minimum (0.58) the lanes spread into the band and the lower channels, and their nets crossed the SRAMs between the pieces. A partial blockage holds the west 300 um of the middle channel, beside the ring and scan pins, to 45% during global placement, because the ring, its crossings and the solver's west end otherwise packed that corner to 66%. Further partial blockages hold the east half of the north band and both upper channels to 48% during global placement: the clock gates and their buffers, the port buffers, the repairs and the antenna diodes that come after placement raised the band's east half from 55% to 76% on release run r1, and the global route's overflow gathered over the macros beside the full band and channels. The placer scales a blockage's maximum density by its own target density, so the flow divides each limit by 0.65 to make it the density placed.
 

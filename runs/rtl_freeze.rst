@@ -70,3 +70,29 @@ size check counts 84,221 logic cells (buffers and ties aside) against its
 The reasons per unit are in synth_lanes.rst; no RTL change to reduce the
 count is made at this freeze. The outline figures are those of the
 floorplan stage; no layout at this outline has yet been signed off.
+
+4 Second freeze
+---------------
+
+The RTL is frozen again at commit ca222c0, after the change of the
+run record 'Narrow segment-loop buses'. Its reason is the cut through the
+middle channel of the run record 'The two clusters left after r4: the
+channel's centre cut': the nets that cross the channel's centre are mostly
+the units' own, because the correlator lanes' drains and the solver's
+weight sets pulled the solver across it. The change narrows both buses and
+registers the symbol queue's push beside the queue. Every port gives the
+same values in the same cycles as at the first freeze in every testbench
+run, and the outline of the first freeze is kept.
+
+==========================================  =========================================
+Figure                                      Value
+==========================================  =========================================
+Synthesized cells, macros aside             87,834 (first freeze 86,844)
+Synthesized standard-cell area              569,661 um2 (560,176)
+The same, flops at their scan twin's area   628,263 um2 (616,790)
+Utilization outside the macros              45.8% (45.0%)
+Core and die outline                        unchanged
+==========================================  =========================================
+
+After this freeze an RTL change again needs a reason from a report, a
+review finding or a failing test.
