@@ -25,7 +25,7 @@ FLOW_SDC    = flow/flow.sdc constraints/func.sdc
 
 export PROJECT_ROOT FLOW_BUILD VIEWS_DIR
 
-.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock sram-read-paths check-scan power-sources flow-image clean-flow FORCE
+.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock route-cut sram-read-paths check-scan power-sources flow-image clean-flow FORCE
 
 # Content stamps: a stage reruns only when the hash of its inputs and
 # settings changes, whatever the files' dates
@@ -260,6 +260,10 @@ sram-read-paths: $(FLOW_BUILD)/final.odb
 	IN_DB=$< SPEF=$(VIEWS_OUT)/cce_slow.spef REPORT=$(FLOW_BUILD)/reports/sram_read_paths.txt \
 	    $(OPENROAD) flow/sram_read_paths.tcl
 	cat $(FLOW_BUILD)/reports/sram_read_paths.txt
+
+# Guide use across the middle channel's vertical lines at global route
+route-cut: $(FLOW_BUILD)/10_groute.odb
+	IN_DB=$< $(OPENROAD) scripts/route_cut.tcl
 
 # Scan shift through every chain of the final netlist
 check-scan: $(FLOW_BUILD)/final.v
