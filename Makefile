@@ -25,7 +25,7 @@ FLOW_SDC    = flow/flow.sdc constraints/func.sdc
 
 export PROJECT_ROOT FLOW_BUILD VIEWS_DIR
 
-.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock sram-read-paths check-scan power-sources flow-image clean-flow FORCE
+.PHONY: synth floorplan place dplace cts groute droute eco final handoff pin-tables pin-table-base signoff check-floorplan check-flow check-clock placement-spread sram-read-paths check-scan power-sources flow-image clean-flow FORCE
 
 # Content stamps: a stage reruns only when the hash of its inputs and
 # settings changes, whatever the files' dates
@@ -244,6 +244,11 @@ check-floorplan: $(FLOW_BUILD)/7_gplace.odb
 check-flow: $(FLOW_BUILD)/7_gplace.odb
 	IN_DB=$< MODE=func $(OPENROAD) scripts/check_flow.tcl
 	IN_DB=$< MODE=shift $(OPENROAD) scripts/check_flow.tcl
+
+# Spread of each unit and the signal nets that cross each vertical line
+placement-spread: $(FLOW_BUILD)/7_gplace.odb
+	IN_DB=$< REPORT=$(FLOW_BUILD)/reports/placement_spread.txt $(OPENROAD) scripts/placement_spread.tcl
+	cat $(FLOW_BUILD)/reports/placement_spread.txt
 
 # Insertion and skew of core_clk at the slow corner, limits in ns
 CLOCK_DB      ?= $(FLOW_BUILD)/9_cts.odb
