@@ -48,6 +48,29 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Every placed cell that the stage found, unless since resized, is LOCKED
+# through each legalization and set back to PLACED after it.
+# detailed_placement places every movable cell again, and it moves each one
+# that it finds out of place, such as a diode inside a neighbour's padding.
+# On closure run r6 the call that readied the legalizer moved 413 cells that
+# no repair had touched, and the reroute of their 496 nets took the markers
+# from 3,677 to 6,016.
+proc legalize_changed {block before} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement -max_displacement {1000 250}
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # On an unfinished route hold alone is repaired. There the slew,
 # capacitance and setup repair rests on detoured wires, and the reroute of
 # its nets doubled the markers and left setup worse: sign-off setup after it
@@ -56,9 +79,9 @@ foreach inst [$block getInsts] {
 set base_markers [read_route_markers [file dirname $::env(IN_DB)]/reports/droute_markers.txt]
 
 global_route -start_incremental
-# A legal placement stays as it is; the call readies the legalizer, which
-# insert_buffer needs for a single load pin
-detailed_placement -max_displacement {1000 250}
+# Nothing is free to move yet. The call readies the legalizer, which
+# insert_buffer needs for a single load pin.
+legalize_changed $block $before
 if {$base_markers == 0} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -95,7 +118,7 @@ foreach corner $::env(CORNERS) {
 }
 puts "eco: $delays delay cells for the hold misses left by repair"
 
-# New and resized cells are legalized; every other cell is held in place
+# Cells new, resized or moved since the stage began
 proc changed_insts {block before} {
     set changed {}
     foreach inst [$block getInsts] {
@@ -112,22 +135,9 @@ proc changed_insts {block before} {
     return $changed
 }
 report_slack "repaired, changed nets estimated"
-set changed [changed_insts $block $before]
-set changed_names [dict create]
-foreach inst $changed {
-    dict set changed_names [$inst getName] 1
-}
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement -max_displacement {1000 250}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+
+# New and resized cells are legalized
+legalize_changed $block $before
 set changed [changed_insts $block $before]
 set removed 0
 foreach name [dict keys $before] {
@@ -155,6 +165,14 @@ foreach net [dict values $nets] {
 puts "eco: [llength $changed] cells new or changed, $removed removed, [dict size $nets] nets to route again"
 global_connect
 global_route -end_incremental -allow_congestion
+
+# The padding serves legalization only. Cells of the base that stand inside
+# it, such as diodes of an antenna repair, are now held where they are, so
+# the padding is cleared before the placement check (DPL-0011 otherwise).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach master $::env(PIN_ACCESS_MASTERS) {
+    set_placement_padding -masters sky130_fd_sc_hd__$master -left 0 -right 0
+}
 check_placement -verbose
 
 # =============================================================================
