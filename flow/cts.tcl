@@ -333,15 +333,29 @@ set clock_taps [build_level $block $core_net $clock_master clock_tap $clock_leav
     $::env(TAP_LEAVES_MAX) [expr {$::env(TAP_SPAN_MAX) * $dbu}]]
 puts "cts: [llength $leaf_sinks] gates and stand-ins under [llength $clock_leaves] leaves and [llength $clock_taps] taps"
 
-# Trunk drivers and root buffers at the pin
+# Trunk drivers and root buffers
 # -----------------------------------------------------------------------------
-# Each trunk driver stands at the pin and drives its own wire to a few taps
-# on one side, the band and the lower core apart. A group whose wire would
-# pass TRUNK_LENGTH_MAX gets a driver for each tap. One clkbuf_16 takes 0.6
-# to 0.7 ns at ss over 1.5 mm, and a repeater on the way costs more.
+# Each trunk driver drives its own wire to a few taps on one side, the band
+# and the lower core apart. A group whose wire would pass TRUNK_LENGTH_MAX
+# gets a driver for each tap. One clkbuf_16 takes 0.6 to 0.7 ns at ss over
+# 1.5 mm, and a repeater on the way costs more.
+#
+# The root buffers and the band's drivers stand at the pin. The lower
+# core's drivers stand at the foot of the upper channel below the pin, so
+# that the root wires run straight down the channel and every trunk starts
+# inside the middle channel. With the drivers at the pin, the trunks to the
+# middle channel went round u_smp_o0 and took antenna diodes on the way
+# (clock_trunk_6_net: 0.262 pF at the tree stage, 0.537 pF routed, r5).
 set pin_box [[lindex [[$block findBTerm [$core_net getName]] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMax] - 5 * $dbu}]
+foreach box $top_row {
+    if {[$box xMin] < $pin_x && [$box xMax] > $pin_x} {
+        error "cts: the core_clk pin at x [expr {$pin_x / double($dbu)}] stands over an upper macro, not over a channel"
+    }
+}
+# 15 um below the upper row, so that a cell there clears the 8 um halo
+set foot_y [expr {$top_y0 - 15 * $dbu}]
 
 proc trunk_length {insts x0 y0} {
     set xs [list $x0]
@@ -364,16 +378,17 @@ set clock_trunks {}
 set roots [dict create]
 dict for {side items} $sides {
     foreach in_band {0 1} {
+        set driver_y [expr {$in_band ? $root_y : $foot_y}]
         set members [lmap item $items {if {[lindex $item 0] != $in_band} continue; lindex $item 1}]
         foreach cluster [split_group $members $::env(TRUNK_TAPS_MAX) [expr {$::env(TRUNK_SPAN_MAX) * $dbu}]] {
-            if {[trunk_length $cluster $pin_x $root_y] > $::env(TRUNK_LENGTH_MAX) * $dbu} {
+            if {[trunk_length $cluster $pin_x $driver_y] > $::env(TRUNK_LENGTH_MAX) * $dbu} {
                 set parts [lmap inst $cluster {list $inst}]
             } else {
                 set parts [list $cluster]
             }
             foreach part $parts {
                 set trunk [add_buffer $block $clock_master clock_trunk_[expr {[llength $clock_trunks] + 1}] \
-                    $pin_x $root_y [lmap inst $part {input_pin $inst $core_net}]]
+                    $pin_x $driver_y [lmap inst $part {input_pin $inst $core_net}]]
                 lappend clock_trunks $trunk
                 dict lappend roots $side $trunk
             }
@@ -386,6 +401,8 @@ dict for {side trunks} $roots {
     add_buffer $block $clock_master core_clk_root_$side $pin_x $root_y [lmap inst $trunks {input_pin $inst $core_net}]
 }
 puts "cts: [llength $clock_trunks] trunk drivers under [dict size $roots] root buffers"
+puts [format "cts: root buffers at (%.1f %.1f), the lower core's trunk drivers at (%.1f %.1f)" \
+    [expr {$pin_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {$foot_y / double($dbu)}]]
 
 # =============================================================================
 # ring_clk tree

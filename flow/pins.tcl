@@ -64,11 +64,13 @@ set record_pins [port_list {est_valid est_ready est_data[*]}]
 lassign [macro_box $block u_smp_e0] - - west_x0
 lassign [macro_box $block u_smp_o0] west_x1
 set span [expr {([llength $sample_pins] - 1) * $pitch}]
-north_pins $sample_pins [expr {($west_x0 + $west_x1 - $span) / 2}] $die_y1 $pitch
+set next_x [north_pins $sample_pins [expr {($west_x0 + $west_x1 - $span) / 2}] $die_y1 $pitch]
 
-# Clock and reset over the centre macro, so the tree starts near the middle
-lassign [macro_box $block u_smp_o0] centre_x0 - centre_x1
-north_pins $clock_pins [expr {($centre_x0 + $centre_x1) / 2 - $pitch}] $die_y1 [expr {2 * $pitch}]
+# Clock and reset over the same channel, midway between the last sample pin
+# and u_smp_o0. Over the macro itself every clock trunk into the middle
+# channel had to go round it (340 um or more on closure run r5).
+set last_sample_x [expr {$next_x - $pitch}]
+north_pins $clock_pins [expr {($last_sample_x + $west_x1) / 2 - $pitch}] $die_y1 [expr {2 * $pitch}]
 
 # Symbols over the east upper channel, the record straight after them
 lassign [macro_box $block u_smp_o0] - - east_x0
