@@ -52,9 +52,57 @@ global_route \
 # =============================================================================
 # Diodes and jumpers go in ahead of the timing repair, so that the repair
 # sees their load: placed after it, 5,885 diodes cost 0.28 ns of setup
-# (x6 -0.724 ns against x8 -0.447 ns at ss). The router tries a jumper to a
-# higher layer on each net before it adds a diode.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+# (x6 -0.724 ns against x8 -0.447 ns at ss).
+#
+# The core_clk tree takes jumpers to a higher layer and no diodes. On
+# closure run r5 its nets carried 197 diodes, 55 of them on one trunk,
+# which the tree stage could not see. The repair and the check skip
+# special nets, so nets that they must leave alone are marked special for
+# the while.
+proc clock_tree_nets {block clock} {
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
+    set nets [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $nets $net]} continue
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} continue
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc with_nets_special {nets script} {
+    set marked {}
+    foreach net $nets {
+        if {![$net isSpecial]} {
+            $net setSpecial
+            lappend marked $net
+        }
+    }
+    set result [uplevel 1 $script]
+    foreach net $marked {
+        $net clearSpecial
+    }
+    return $result
+}
+
+set tree_nets [clock_tree_nets $block core_clk]
+puts "groute: [llength $tree_nets] core_clk tree nets kept out of the diode repair"
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+with_nets_special $tree_nets {
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+}
 global_connect
 
 # =============================================================================
@@ -160,6 +208,29 @@ global_route \
     -congestion_report_file $reports/congestion_groute_final.rpt \
     -allow_congestion \
     -verbose
+
+# The full route drops the jumpers, so the tree takes them again on its
+# final guides, and its nets are then checked at the rule's own ratio.
+# Every other net keeps its guides as routed.
+set tree_nets [clock_tree_nets $block core_clk]
+set tree [dict create]
+foreach net $tree_nets {
+    dict set tree $net 1
+}
+set other_nets [lmap net [$block getNets] {if {[dict exists $tree $net]} continue; set net}]
+set tree_violations [with_nets_special $other_nets {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+    check_antennas -verbose
+}]
+set tree_diodes 0
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            incr tree_diodes
+        }
+    }
+}
+puts "groute: core_clk tree, [llength $tree_nets] nets, $tree_diodes diodes, $tree_violations nets over the antenna ratio"
 
 # =============================================================================
 # Reports
