@@ -245,7 +245,8 @@ check-flow: $(FLOW_BUILD)/7_gplace.odb
 	IN_DB=$< MODE=func $(OPENROAD) scripts/check_flow.tcl
 	IN_DB=$< MODE=shift $(OPENROAD) scripts/check_flow.tcl
 
-# Insertion and skew of core_clk at the slow corner, limits in ns
+# Insertion and skew of core_clk at the slow corner, limits in ns. Without
+# CLOCK_SPEF a routed database is timed on its global route.
 CLOCK_DB      ?= $(FLOW_BUILD)/9_cts.odb
 CLOCK_SPEF    ?=
 CLOCK_LATENCY ?= 3.5

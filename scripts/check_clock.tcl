@@ -32,10 +32,14 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 
-# Parasitics: a SPEF when given, else placement estimates
+# Parasitics: a SPEF when given, else the global route's when the database
+# has one, else placement estimates
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "extracted ($::env(SPEF))"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global route"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
