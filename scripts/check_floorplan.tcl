@@ -258,6 +258,26 @@ if {[llength $north]} {
     pass [format "pins: %d on the north edge, the last at x %.1f of %.1f" [llength $north] [lindex [lsort -real -index 0 $north] end 0] $die_x1]
 }
 
+# The clock pins over an upper channel, so that the tree's root wires run
+# straight down it into the middle channel
+foreach name {core_clk core_rst_n} {
+    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+    lassign [to_microns $block [lindex [$bpin getBoxes] 0]] x0 - x1
+    set x [expr {($x0 + $x1) / 2}]
+    set over {}
+    foreach inst [dict get $rows upper] {
+        lassign [to_microns $block [$inst getBBox]] macro_x0 - macro_x1
+        if {$x > $macro_x0 && $x < $macro_x1} {
+            lappend over [$inst getName]
+        }
+    }
+    if {[llength $over]} {
+        fail [format "pins: %s at x %.1f stands over %s, not over an upper channel" $name $x [join $over]]
+    } else {
+        pass [format "pins: %s at x %.1f stands over an upper channel" $name $x]
+    }
+}
+
 # =============================================================================
 # Symbol port flops
 # =============================================================================
