@@ -341,18 +341,29 @@ puts "cts: [llength $leaf_sinks] gates and stand-ins under [llength $clock_leave
 # 1.5 mm, and a repeater on the way costs more.
 #
 # The root buffers and the band's drivers stand at the pin. The lower
-# core's drivers stand at the foot of the upper channel below the pin, so
-# that the root wires run straight down the channel and every trunk starts
-# inside the middle channel. With the drivers at the pin, the trunks to the
-# middle channel went round u_smp_o0 and took antenna diodes on the way
-# (clock_trunk_6_net: 0.262 pF at the tree stage, 0.537 pF routed, r5).
+# core's drivers stand at the foot of the upper channel nearer their taps,
+# the west half's below the pin and the east half's below the east channel,
+# so that each root wire runs straight down a channel and every trunk
+# starts inside the middle channel. With the drivers at the pin, the trunks
+# to the middle channel went round u_smp_o0 and took antenna diodes on the
+# way (clock_trunk_6_net: 0.262 pF at the tree stage, 0.537 pF routed, r5).
 set pin_box [[lindex [[$block findBTerm [$core_net getName]] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMax] - 5 * $dbu}]
-foreach box $top_row {
-    if {[$box xMin] < $pin_x && [$box xMax] > $pin_x} {
-        error "cts: the core_clk pin at x [expr {$pin_x / double($dbu)}] stands over an upper macro, not over a channel"
-    }
+
+# Upper channels from the west: the pin's x in its own, else the middle
+set spans [lsort -integer -index 0 [lmap box $top_row {list [$box xMin] [$box xMax]}]]
+set channel_xs {}
+for {set index 1} {$index < [llength $spans]} {incr index} {
+    set x0 [lindex $spans [expr {$index - 1}] 1]
+    set x1 [lindex $spans $index 0]
+    lappend channel_xs [expr {$pin_x > $x0 && $pin_x < $x1 ? $pin_x : ($x0 + $x1) / 2}]
+}
+if {[llength $channel_xs] != 2} {
+    error "cts: [llength $channel_xs] upper channels, two expected"
+}
+if {$pin_x ni $channel_xs} {
+    error "cts: the core_clk pin at x [expr {$pin_x / double($dbu)}] stands over an upper macro, not over a channel"
 }
 # 15 um below the upper row, so that a cell there clears the 8 um halo
 set foot_y [expr {$top_y0 - 15 * $dbu}]
@@ -369,26 +380,37 @@ proc trunk_length {insts x0 y0} {
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Band taps take the side of the pin that they stand on, the others the
+# side of the nearer channel
+set channel_split [expr {([lindex $channel_xs 0] + [lindex $channel_xs 1]) / 2}]
 set sides [dict create]
 foreach tap $clock_taps {
     lassign [$tap getLocation] x y
-    dict lappend sides [expr {$x < $pin_x ? "west" : "east"}] [list [expr {$y >= $band_y0}] $tap]
+    set in_band [expr {$y >= $band_y0}]
+    set split [expr {$in_band ? $pin_x : $channel_split}]
+    dict lappend sides [expr {$x < $split ? "west" : "east"}] [list $in_band $tap]
 }
 set clock_trunks {}
 set roots [dict create]
 dict for {side items} $sides {
     foreach in_band {0 1} {
-        set driver_y [expr {$in_band ? $root_y : $foot_y}]
+        if {$in_band} {
+            set driver_x $pin_x
+            set driver_y $root_y
+        } else {
+            set driver_x [lindex $channel_xs [expr {$side eq "west" ? 0 : 1}]]
+            set driver_y $foot_y
+        }
         set members [lmap item $items {if {[lindex $item 0] != $in_band} continue; lindex $item 1}]
         foreach cluster [split_group $members $::env(TRUNK_TAPS_MAX) [expr {$::env(TRUNK_SPAN_MAX) * $dbu}]] {
-            if {[trunk_length $cluster $pin_x $driver_y] > $::env(TRUNK_LENGTH_MAX) * $dbu} {
+            if {[trunk_length $cluster $driver_x $driver_y] > $::env(TRUNK_LENGTH_MAX) * $dbu} {
                 set parts [lmap inst $cluster {list $inst}]
             } else {
                 set parts [list $cluster]
             }
             foreach part $parts {
                 set trunk [add_buffer $block $clock_master clock_trunk_[expr {[llength $clock_trunks] + 1}] \
-                    $pin_x $driver_y [lmap inst $part {input_pin $inst $core_net}]]
+                    $driver_x $driver_y [lmap inst $part {input_pin $inst $core_net}]]
                 lappend clock_trunks $trunk
                 dict lappend roots $side $trunk
             }
@@ -401,8 +423,9 @@ dict for {side trunks} $roots {
     add_buffer $block $clock_master core_clk_root_$side $pin_x $root_y [lmap inst $trunks {input_pin $inst $core_net}]
 }
 puts "cts: [llength $clock_trunks] trunk drivers under [dict size $roots] root buffers"
-puts [format "cts: root buffers at (%.1f %.1f), the lower core's trunk drivers at (%.1f %.1f)" \
-    [expr {$pin_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {$foot_y / double($dbu)}]]
+puts [format "cts: root buffers at (%.1f %.1f), the lower core's trunk drivers at x %.1f and %.1f, y %.1f" \
+    [expr {$pin_x / double($dbu)}] [expr {$root_y / double($dbu)}] \
+    [expr {[lindex $channel_xs 0] / double($dbu)}] [expr {[lindex $channel_xs 1] / double($dbu)}] [expr {$foot_y / double($dbu)}]]
 
 # =============================================================================
 # ring_clk tree
