@@ -339,4 +339,4 @@ Utilization is the synthesized standard-cell area over the core area less the ma
 
 Global placement runs at a target density of 0.65. At the placer's own uniform minimum (0.58) the lanes spread into the band and the lower channels, and their nets crossed the SRAMs between the pieces. A partial blockage holds the west 300 um of the middle channel, beside the ring and scan pins, to 45% during global placement, because the ring, its crossings and the solver's west end otherwise packed that corner to 66%. Further partial blockages hold the east half of the north band and both upper channels to 48% during global placement: the clock gates and their buffers, the port buffers, the repairs and the antenna diodes that come after placement raised the band's east half from 55% to 76% on release run r1, and the global route's overflow gathered over the macros beside the full band and channels. The placer scales a blockage's maximum density by its own target density, so the flow divides each limit by 0.65 to make it the density placed.
 
-The sample, symbol and record pins lie on the north edge in that order from the west, with core_clk and core_rst_n between the samples and the symbols. The clock and reset pins stand over the west upper channel, midway between the last sample pin and u_smp_o0. Over u_smp_o0, where they stood before, every trunk of the core_clk tree into the middle channel had to go round the macro, at least 340 um further. The tree's root wires now run straight down the channel to the trunk drivers of the lower core, which stand at its foot. The east end of the north edge is kept free for the symbol bus of the mirrored stepping. Ring and scan pins lie on the west edge. Signals use met1 to met4, and met5 carries the block's supply straps.
+The sample, symbol and record pins lie on the north edge in that order from the west, with core_clk and core_rst_n between the samples and the symbols. The clock and reset pins stand over the west upper channel, midway between the last sample pin and u_smp_o0. Over u_smp_o0, where they stood before, every trunk of the core_clk tree into the middle channel had to go round the macro, at least 340 um further. The trunk drivers of the lower core stand at the foot of the upper channel nearer their taps, so that one root wire runs from the pin straight down the west channel and the other along the band and straight down the east channel. The east end of the north edge is kept free for the symbol bus of the mirrored stepping. Ring and scan pins lie on the west edge. Signals use met1 to met4, and met5 carries the block's supply straps.
