@@ -155,6 +155,10 @@ Closure (r6)                  cts        -0.056    -0.558    0.030      n/a     
 Closure (r6)                  groute     -0.490    -19.204   -0.002     175       n/a      560,176     flow_closure_r6.rst
 Closure, ten iterations (r6)  droute     -0.490    -13.225   -0.010     175       3,677    560,176     flow_closure_r6.rst
 Closure, timing ECO (r6)      sign-off   -1.599    n/a       n/a        n/a       1,344    560,176     flow_closure_r6.rst
+Clock pin west (CP1)          cts        0.049     0.000     0.051      n/a       n/a      560,176     flow_clock_pin.rst
+Clock pin west (CP1)          groute     -2.047    -26.487   -0.101     168       n/a      560,176     flow_clock_pin.rst
+A channel each half (CP2)     cts        0.050     0.000     0.049      n/a       n/a      560,176     flow_clock_pin.rst
+A channel each half (CP2)     groute     -0.640    -11.667   0.020      60        n/a      560,176     flow_clock_pin.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
