@@ -250,7 +250,8 @@ placement-spread: $(FLOW_BUILD)/7_gplace.odb
 	IN_DB=$< REPORT=$(FLOW_BUILD)/reports/placement_spread.txt $(OPENROAD) scripts/placement_spread.tcl
 	cat $(FLOW_BUILD)/reports/placement_spread.txt
 
-# Insertion and skew of core_clk at the slow corner, limits in ns
+# Insertion and skew of core_clk at the slow corner, limits in ns. Without
+# CLOCK_SPEF a routed database is timed on its global route.
 CLOCK_DB      ?= $(FLOW_BUILD)/9_cts.odb
 CLOCK_SPEF    ?=
 CLOCK_LATENCY ?= 3.5
