@@ -136,19 +136,23 @@ R18    serious   At a pass start bank 0 must be loaded within 7   Saved set 0 fi
                  turn over a 16-bit bus take 7 beats and the      5.                                               the assertion fails (run record 'Narrow
                  first beat of P3 and P1R uses P2's segment-12                                                     segment-loop buses')
                  set.
-R19    serious   The core_clk pin stands above the upper row's    Clock and reset pins over an upper channel,      make check-clock on the routed, extracted
-                 middle macro, so every trunk to the middle       trunks straight down the channels, balance on    layout; global-route trials (run record
-                 channel detours at least 340 um round it;        routed clock parasitics.                         'core_clk pin over an upper channel')
-                 routing the clock first keeps the detour.
-R20    serious   Unit regions built from the macro ports cover    Narrow buses first and the units' extents        make placement-spread before and after; check-
-                 the sites that the 224 SRAM capture flops need   measured at global placement; guides only where  floorplan; legalization without failures (run
-                 within 100 um of dout0, and run e1's fences      a unit still stretches, every cell keeping a     record 'Unit spread at global placement')
-                 locked other cells out and scattered the top-    home and the capture flops outside all regions.
-                 level cells (184 without a site).
-R21    minor     The weight set is 98 bits, not 97; the 80% gate  98 bits (valid, strong, h_A, h_B, w) in two      Specification Section 4.8; global-route track
-                 named met3 only while met1 stands at 83% at x    beats of 49; the global-route gate reads met1    use (run record 'Unit spread at global
-                 1,100 um; trunks without diodes need another     and met3; trunks are protected by layer changes  placement'); antenna check
-                 antenna fix.                                     where the router allows.
+R19    serious   The core_clk pin stands above the upper row's    Clock and reset pins over the west upper         Global-route trials CP1 and CP2 (run record
+                 middle macro, so every trunk to the middle       channel, each half's trunks down its own upper   'core_clk pin over an upper channel'): 3.353 ns
+                 channel detours at least 340 um round it;        channel, jumpers instead of diodes on the tree.  and 0.646 ns on release 1.0's global route;
+                 routing the clock first keeps the detour.                                                         with the release 1.1 RTL trials B to D (run
+                                                                                                                   record 'Unit spread and the middle channel's
+                                                                                                                   centre'); make check-clock on a routed,
+                                                                                                                   extracted layout not yet run
+R20    serious   Unit regions built from the macro ports cover    Narrow buses first and the units' extents        make placement-spread before and after (run
+                 the sites that the 224 SRAM capture flops need   measured at global placement; guides only where  record 'Unit spread and the middle channel's
+                 within 100 um of dout0, and run e1's fences      a unit still stretches, every cell keeping a     centre'): the solver left the centre and no
+                 locked other cells out and scattered the top-    home and the capture flops outside all regions.  guides were built, since the units that cross
+                 level cells (184 without a site).                                                                 it fill the channel
+R21    minor     The weight set is 98 bits, not 97; the 80% gate  98 bits (valid, strong, h_A, h_B, w) in two      Specification Section 4.8; make route-cut on
+                 named met3 only while met1 stands at 83% at x    beats of 49; the global-route gate reads met1    every trial (run record 'Unit spread and the
+                 1,100 um; trunks without diodes need another     and met3; the tree's nets take jumpers.          middle channel's centre'); check_antennas on
+                 antenna fix.                                                                                      the global route (15 tree nets over the ratio
+                                                                                                                   on CP2)
 N1     minor     The first budget table counted the solve as 45   Table taken from the RTL: 47 edges in release    cce_solver loop assertion (R17)
                  edges from its start to the weight set sent and  1.0, 48 now, deadline 61.
                  the loop as 48 edges; the RTL gives 44 and 47,

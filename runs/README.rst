@@ -159,7 +159,17 @@ Clock pin west (CP1)          cts        0.049     0.000     0.051      n/a     
 Clock pin west (CP1)          groute     -2.047    -26.487   -0.101     168       n/a      560,176     flow_clock_pin.rst
 A channel each half (CP2)     cts        0.050     0.000     0.049      n/a       n/a      560,176     flow_clock_pin.rst
 A channel each half (CP2)     groute     -0.640    -11.667   0.020      60        n/a      560,176     flow_clock_pin.rst
+Release 1.0 again (1.0)       groute     -1.137    -4.999    -0.033     274       n/a      560,176     flow_unit_spread.rst
+Narrow buses (A)              cts        0.005     0.000     0.031      n/a       n/a      569,661     flow_unit_spread.rst
+Narrow buses (A)              groute     -3.713    -348.449  -0.266     1,064     n/a      569,661     flow_unit_spread.rst
+Buses, pin as CP1 (B)         groute     -8.271    -694.039  -0.627     3,972     n/a      569,661     flow_unit_spread.rst
+Buses, CP2, band 0.48 (C)     cts        -0.061    -0.485    0.051      n/a       n/a      569,661     flow_unit_spread.rst
+Buses, CP2, band 0.48 (C)     groute     -3.082    -395.425  -0.017     4,464     n/a      569,661     flow_unit_spread.rst
+Committed flow (D)            cts        -0.077    -0.081    0.051      n/a       n/a      569,661     flow_unit_spread.rst
+Committed flow (D)            groute     -7.842    -276.850  -0.117     3,803     n/a      569,661     flow_unit_spread.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
+
+Trial B's row gives its first global route before repair, where it was stopped.
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
 with arithmetic in place of the units. It served the flow before the RTL
