@@ -185,7 +185,14 @@ pink, met3 in green and met4 in amber. The macros are covered, so the
 router keeps its wires off them but for the faults of the unfinished
 route, and the upper channels carry the dense vertical traffic between
 the middle channel and the north band. cce_place.png shows the
-detailed placement of closure run r3 (the dplace stage's database,
-drawn by ``make flow-image``'s scripts): the SRAM rows, the north band,
-the upper and lower channels and the middle channel, with the cells of
-each unit in their own colour.
+detailed placement of trial D, the committed flow at commit 46ae0c3 with
+the narrow segment-loop buses (the dplace stage's database, drawn by
+``make flow-image``'s scripts): the SRAM rows, the north band, the upper
+and lower channels and the middle channel, with the cells of each unit in
+their own colour. The solver (purple) fills the top of the channel's west
+half and the band's west half, the correlator lanes (dark and light red)
+the bottom of the channel's west half and centre, the equalizer lanes
+(dark and light blue) the channel's east half and the band over
+u_smp_o0, where the global route overflows, and the output formatter
+(green) the rest of the band (run record 'Unit spread and the middle
+channel's centre').
