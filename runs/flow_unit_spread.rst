@@ -141,8 +141,8 @@ and skew 0.646 ns on the global route, setup -0.640 ns at ss.
 CP2's global route (release 1.0's netlist, overflow 60) was the only one
 near the criteria, so its detailed route was started as a trial, on 6
 threads beside the other trials (the stage's own setting is 14). It was
-stopped when this record was written. The router's count after each
-iteration (DRT-0199) against r5's and r6's is listed below.
+stopped after iteration 3, about three hours in. The router's count after
+each iteration (DRT-0199) against r5's and r6's is listed below.
 
 =========  ============  ========  ========
 Iteration  CP2           r5        r6
@@ -150,9 +150,10 @@ Iteration  CP2           r5        r6
 0          104,109       104,407   103,500
 1          81,913        81,785    79,830
 2          76,952        77,286    77,936
+3          34,088        34,618    35,419
 =========  ============  ========  ========
 
-Up to iteration 2 the route follows r5's and r6's within 3%, so the
+Up to iteration 3 the route follows r5's and r6's within 4%, so the
 clock pins and trunks do not change what the centre leaves to the
 detailed router.
 
