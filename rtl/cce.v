@@ -163,28 +163,31 @@ module cce (
   wire [3:0]  st_pilot_b;
   wire [7:0]  st_dec;
 
-  // Correlator drains and read beats
-  wire        drain_valid;
-  wire        drain_parity;
-  wire        reading;
-  wire        read_parity;
-  wire [1:0]  read_beat;
-  wire [1:0]  read_pass;
-  wire [3:0]  read_seg;
-  wire [3:0]  read_nseg_m1;
-  wire [23:0] lane0_read_first;
-  wire [23:0] lane0_read_second;
-  wire [23:0] lane1_read_first;
-  wire [23:0] lane1_read_second;
-  // Lane 1 drains in the same cycle and with the same tag as lane 0, so the
-  // solver reads the tag and the drain strobe of lane 0 alone.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Correlator drains
+  wire        lane0_drain_valid;
+  wire [1:0]  lane0_drain_pass;
+  wire [3:0]  lane0_drain_seg;
+  wire [3:0]  lane0_drain_nseg_m1;
+  wire [23:0] lane0_drain_ca_re;
+  wire [23:0] lane0_drain_ca_im;
+  wire [23:0] lane0_drain_cb_re;
+  wire [23:0] lane0_drain_cb_im;
+  wire [23:0] lane0_drain_g11;
+  wire [23:0] lane0_drain_g22;
+  wire [23:0] lane0_drain_g12_re;
+  wire [23:0] lane0_drain_g12_im;
   wire        lane1_drain_valid;
-  wire        lane1_drain_parity;
-  wire [1:0]  lane1_read_pass;
-  wire [3:0]  lane1_read_seg;
-  wire [3:0]  lane1_read_nseg_m1;
-  /* verilator lint_on UNUSEDSIGNAL */
+  wire [1:0]  lane1_drain_pass;
+  wire [3:0]  lane1_drain_seg;
+  wire [3:0]  lane1_drain_nseg_m1;
+  wire [23:0] lane1_drain_ca_re;
+  wire [23:0] lane1_drain_ca_im;
+  wire [23:0] lane1_drain_cb_re;
+  wire [23:0] lane1_drain_cb_im;
+  wire [23:0] lane1_drain_g11;
+  wire [23:0] lane1_drain_g22;
+  wire [23:0] lane1_drain_g12_re;
+  wire [23:0] lane1_drain_g12_im;
 
   // Solver
   wire        pass_load;
@@ -194,10 +197,16 @@ module cce (
   wire        solve_done;
   wire [1:0]  solve_pass;
   wire [3:0]  solve_seg;
-  wire        ws_beat;
-  wire        ws_index;
+  wire        bank_we;
   wire        bank_sel;
-  wire [48:0] ws_data;
+  wire        ws_valid;
+  wire        ws_strong;
+  wire [15:0] ws_ha_re;
+  wire [15:0] ws_ha_im;
+  wire [15:0] ws_hb_re;
+  wire [15:0] ws_hb_im;
+  wire [15:0] ws_w_re;
+  wire [15:0] ws_w_im;
   wire        rec_push;
   wire [31:0] rec_data;
 
@@ -522,16 +531,18 @@ module cce (
     .pilot_a       (st_pilot_a[1:0]),
     .pilot_b       (st_pilot_b[1:0]),
     .dec           (st_dec[3:0]),
-    .drain_valid   (drain_valid),
-    .drain_parity  (drain_parity),
-    .reading       (reading),
-    .read_parity   (read_parity),
-    .read_beat     (read_beat),
-    .read_pass     (read_pass),
-    .read_seg      (read_seg),
-    .read_nseg_m1  (read_nseg_m1),
-    .read_first    (lane0_read_first),
-    .read_second   (lane0_read_second)
+    .drain_valid   (lane0_drain_valid),
+    .drain_pass    (lane0_drain_pass),
+    .drain_seg     (lane0_drain_seg),
+    .drain_nseg_m1 (lane0_drain_nseg_m1),
+    .drain_ca_re   (lane0_drain_ca_re),
+    .drain_ca_im   (lane0_drain_ca_im),
+    .drain_cb_re   (lane0_drain_cb_re),
+    .drain_cb_im   (lane0_drain_cb_im),
+    .drain_g11     (lane0_drain_g11),
+    .drain_g22     (lane0_drain_g22),
+    .drain_g12_re  (lane0_drain_g12_re),
+    .drain_g12_im  (lane0_drain_g12_im)
   );
 
   cce_corr_lane u_corr_lane1 (
@@ -552,15 +563,17 @@ module cce (
     .pilot_b       (st_pilot_b[3:2]),
     .dec           (st_dec[7:4]),
     .drain_valid   (lane1_drain_valid),
-    .drain_parity  (lane1_drain_parity),
-    .reading       (reading),
-    .read_parity   (read_parity),
-    .read_beat     (read_beat),
-    .read_pass     (lane1_read_pass),
-    .read_seg      (lane1_read_seg),
-    .read_nseg_m1  (lane1_read_nseg_m1),
-    .read_first    (lane1_read_first),
-    .read_second   (lane1_read_second)
+    .drain_pass    (lane1_drain_pass),
+    .drain_seg     (lane1_drain_seg),
+    .drain_nseg_m1 (lane1_drain_nseg_m1),
+    .drain_ca_re   (lane1_drain_ca_re),
+    .drain_ca_im   (lane1_drain_ca_im),
+    .drain_cb_re   (lane1_drain_cb_re),
+    .drain_cb_im   (lane1_drain_cb_im),
+    .drain_g11     (lane1_drain_g11),
+    .drain_g22     (lane1_drain_g22),
+    .drain_g12_re  (lane1_drain_g12_re),
+    .drain_g12_im  (lane1_drain_g12_im)
   );
 
   // ===========================================================================
@@ -571,18 +584,30 @@ module cce (
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .scan_enable         (scan_enable),
-    .drain_valid         (drain_valid),
-    .drain_parity        (drain_parity),
-    .reading             (reading),
-    .read_parity         (read_parity),
-    .read_beat           (read_beat),
-    .read_pass           (read_pass),
-    .read_seg            (read_seg),
-    .read_nseg_m1        (read_nseg_m1),
-    .lane0_read_first    (lane0_read_first),
-    .lane0_read_second   (lane0_read_second),
-    .lane1_read_first    (lane1_read_first),
-    .lane1_read_second   (lane1_read_second),
+    .lane0_drain_valid   (lane0_drain_valid),
+    .lane0_drain_pass    (lane0_drain_pass),
+    .lane0_drain_seg     (lane0_drain_seg),
+    .lane0_drain_nseg_m1 (lane0_drain_nseg_m1),
+    .lane0_drain_ca_re   (lane0_drain_ca_re),
+    .lane0_drain_ca_im   (lane0_drain_ca_im),
+    .lane0_drain_cb_re   (lane0_drain_cb_re),
+    .lane0_drain_cb_im   (lane0_drain_cb_im),
+    .lane0_drain_g11     (lane0_drain_g11),
+    .lane0_drain_g22     (lane0_drain_g22),
+    .lane0_drain_g12_re  (lane0_drain_g12_re),
+    .lane0_drain_g12_im  (lane0_drain_g12_im),
+    .lane1_drain_valid   (lane1_drain_valid),
+    .lane1_drain_pass    (lane1_drain_pass),
+    .lane1_drain_seg     (lane1_drain_seg),
+    .lane1_drain_nseg_m1 (lane1_drain_nseg_m1),
+    .lane1_drain_ca_re   (lane1_drain_ca_re),
+    .lane1_drain_ca_im   (lane1_drain_ca_im),
+    .lane1_drain_cb_re   (lane1_drain_cb_re),
+    .lane1_drain_cb_im   (lane1_drain_cb_im),
+    .lane1_drain_g11     (lane1_drain_g11),
+    .lane1_drain_g22     (lane1_drain_g22),
+    .lane1_drain_g12_re  (lane1_drain_g12_re),
+    .lane1_drain_g12_im  (lane1_drain_g12_im),
     .pass_load           (pass_load),
     .pass_load_pass      (pass_load_pass),
     .hold_busy           (hold_busy),
@@ -590,10 +615,16 @@ module cce (
     .solve_done          (solve_done),
     .solve_pass          (solve_pass),
     .solve_seg           (solve_seg),
-    .ws_beat             (ws_beat),
-    .ws_index            (ws_index),
+    .bank_we             (bank_we),
     .bank_sel            (bank_sel),
-    .ws_data             (ws_data),
+    .ws_valid            (ws_valid),
+    .ws_strong           (ws_strong),
+    .ws_ha_re            (ws_ha_re),
+    .ws_ha_im            (ws_ha_im),
+    .ws_hb_re            (ws_hb_re),
+    .ws_hb_im            (ws_hb_im),
+    .ws_w_re             (ws_w_re),
+    .ws_w_im             (ws_w_im),
     .rec_push            (rec_push),
     .rec_data            (rec_data)
   );
@@ -621,10 +652,16 @@ module cce (
     .r_q            (st_sample[15:8]),
     .pilot_a        (st_pilot_a[1:0]),
     .pilot_b        (st_pilot_b[1:0]),
-    .ws_beat        (ws_beat),
-    .ws_index       (ws_index),
+    .bank_we        (bank_we),
     .bank_sel       (bank_sel),
-    .ws_data        (ws_data),
+    .ws_valid       (ws_valid),
+    .ws_strong      (ws_strong),
+    .ws_ha_re       (ws_ha_re),
+    .ws_ha_im       (ws_ha_im),
+    .ws_hb_re       (ws_hb_re),
+    .ws_hb_im       (ws_hb_im),
+    .ws_w_re        (ws_w_re),
+    .ws_w_im        (ws_w_im),
     .eq_next_valid  (eq_next_valid),
     .eq_next_pass   (eq_next_pass),
     .eq_valid       (eq_valid),
@@ -662,10 +699,16 @@ module cce (
     .r_q            (st_sample[31:24]),
     .pilot_a        (st_pilot_a[3:2]),
     .pilot_b        (st_pilot_b[3:2]),
-    .ws_beat        (ws_beat),
-    .ws_index       (ws_index),
+    .bank_we        (bank_we),
     .bank_sel       (bank_sel),
-    .ws_data        (ws_data),
+    .ws_valid       (ws_valid),
+    .ws_strong      (ws_strong),
+    .ws_ha_re       (ws_ha_re),
+    .ws_ha_im       (ws_ha_im),
+    .ws_hb_re       (ws_hb_re),
+    .ws_hb_im       (ws_hb_im),
+    .ws_w_re        (ws_w_re),
+    .ws_w_im        (ws_w_im),
     .eq_next_valid  (lane1_eq_next_valid),
     .eq_next_pass   (lane1_eq_next_pass),
     .eq_valid       (lane1_eq_valid),

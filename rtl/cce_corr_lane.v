@@ -27,15 +27,17 @@ module cce_corr_lane (
   input  wire [3:0]  dec,
 
   output reg         drain_valid,
-  output reg         drain_parity,
-  input  wire        reading,
-  input  wire        read_parity,
-  input  wire [1:0]  read_beat,
-  output wire [1:0]  read_pass,
-  output wire [3:0]  read_seg,
-  output wire [3:0]  read_nseg_m1,
-  output wire [23:0] read_first,
-  output wire [23:0] read_second
+  output wire [1:0]  drain_pass,
+  output wire [3:0]  drain_seg,
+  output wire [3:0]  drain_nseg_m1,
+  output wire [23:0] drain_ca_re,
+  output wire [23:0] drain_ca_im,
+  output wire [23:0] drain_cb_re,
+  output wire [23:0] drain_cb_im,
+  output wire [23:0] drain_g11,
+  output wire [23:0] drain_g22,
+  output wire [23:0] drain_g12_re,
+  output wire [23:0] drain_g12_im
 );
 
   // =========================================================================
@@ -309,125 +311,62 @@ module cce_corr_lane (
     acc_g12_im <= next_g12_im;
   end
 
-  // =========================================================================
-  // Drain registers and read beats
-  // =========================================================================
-
-  // Two register sets by segment parity. A short last segment drains one
-  // to 63 cycles after the segment before it, while the solver may still be
-  // reading that segment's set.
+  // drain registers hold the totals until the next segment ends
   wire drain_load = s3_valid && s3_last;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_valid  <= 1'b0;
-      drain_parity <= 1'b0;
-    end else begin
+    if (!rst_n)
+      drain_valid <= 1'b0;
+    else
       drain_valid <= drain_load;
-      if (drain_load)
-        drain_parity <= s3_seg[0];
-    end
   end
 
-  wire [1:0]  total_pass    [0:1];
-  wire [3:0]  total_seg     [0:1];
-  wire [3:0]  total_nseg_m1 [0:1];
-  wire [22:0] total_ca_re   [0:1];
-  wire [22:0] total_ca_im   [0:1];
-  wire [22:0] total_cb_re   [0:1];
-  wire [22:0] total_cb_im   [0:1];
-  wire [22:0] total_g11     [0:1];
-  wire [22:0] total_g22     [0:1];
-  wire [22:0] total_g12_re  [0:1];
-  wire [22:0] total_g12_im  [0:1];
+  reg  [1:0]  total_pass;
+  reg  [3:0]  total_seg;
+  reg  [3:0]  total_nseg_m1;
+  reg  [22:0] total_ca_re;
+  reg  [22:0] total_ca_im;
+  reg  [22:0] total_cb_re;
+  reg  [22:0] total_cb_im;
+  reg  [22:0] total_g11;
+  reg  [22:0] total_g22;
+  reg  [22:0] total_g12_re;
+  reg  [22:0] total_g12_im;
 
-  genvar set;
-  generate
-    for (set = 0; set < 2; set = set + 1) begin : g_drain
-      wire        set_clk;
-      reg  [1:0]  set_pass;
-      reg  [3:0]  set_seg;
-      reg  [3:0]  set_nseg_m1;
-      reg  [22:0] set_ca_re;
-      reg  [22:0] set_ca_im;
-      reg  [22:0] set_cb_re;
-      reg  [22:0] set_cb_im;
-      reg  [22:0] set_g11;
-      reg  [22:0] set_g22;
-      reg  [22:0] set_g12_re;
-      reg  [22:0] set_g12_im;
+  wire drain_clk;
 
-      cce_clock_gate u_drain_gate (
-        .clk         (clk),
-        .enable      (drain_load && (s3_seg[0] == set)),
-        .scan_enable (scan_enable),
-        .gated_clk   (set_clk)
-      );
+  cce_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (drain_clk)
+  );
 
-      always @(posedge set_clk) begin
-        set_pass    <= s3_pass;
-        set_seg     <= s3_seg;
-        set_nseg_m1 <= s3_nseg_m1;
-        set_ca_re   <= next_ca_re;
-        set_ca_im   <= next_ca_im;
-        set_cb_re   <= next_cb_re;
-        set_cb_im   <= next_cb_im;
-        set_g11     <= next_g11;
-        set_g22     <= next_g22;
-        set_g12_re  <= next_g12_re;
-        set_g12_im  <= next_g12_im;
-      end
-
-      assign total_pass[set]    = set_pass;
-      assign total_seg[set]     = set_seg;
-      assign total_nseg_m1[set] = set_nseg_m1;
-      assign total_ca_re[set]   = set_ca_re;
-      assign total_ca_im[set]   = set_ca_im;
-      assign total_cb_re[set]   = set_cb_re;
-      assign total_cb_im[set]   = set_cb_im;
-      assign total_g11[set]     = set_g11;
-      assign total_g22[set]     = set_g22;
-      assign total_g12_re[set]  = set_g12_re;
-      assign total_g12_im[set]  = set_g12_im;
-    end
-  endgenerate
-
-  // read beats: G11 G22, G12, c_A, c_B
-  // Between reads the first beat of the newest set is shown, which the
-  // solver takes in the cycle after the drain.
-  wire       select_parity = reading ? read_parity : drain_parity;
-  wire [1:0] select_beat   = reading ? read_beat : 2'd0;
-
-  assign read_pass    = total_pass[select_parity];
-  assign read_seg     = total_seg[select_parity];
-  assign read_nseg_m1 = total_nseg_m1[select_parity];
-
-  reg [23:0] beat_first;
-  reg [23:0] beat_second;
-
-  always @(*) begin
-    case (select_beat)
-      2'd0: begin
-        beat_first  = {1'b0, total_g11[select_parity]};
-        beat_second = {1'b0, total_g22[select_parity]};
-      end
-      2'd1: begin
-        beat_first  = {total_g12_re[select_parity][22], total_g12_re[select_parity]};
-        beat_second = {total_g12_im[select_parity][22], total_g12_im[select_parity]};
-      end
-      2'd2: begin
-        beat_first  = {total_ca_re[select_parity][22], total_ca_re[select_parity]};
-        beat_second = {total_ca_im[select_parity][22], total_ca_im[select_parity]};
-      end
-      default: begin
-        beat_first  = {total_cb_re[select_parity][22], total_cb_re[select_parity]};
-        beat_second = {total_cb_im[select_parity][22], total_cb_im[select_parity]};
-      end
-    endcase
+  always @(posedge drain_clk) begin
+    total_pass    <= s3_pass;
+    total_seg     <= s3_seg;
+    total_nseg_m1 <= s3_nseg_m1;
+    total_ca_re   <= next_ca_re;
+    total_ca_im   <= next_ca_im;
+    total_cb_re   <= next_cb_re;
+    total_cb_im   <= next_cb_im;
+    total_g11     <= next_g11;
+    total_g22     <= next_g22;
+    total_g12_re  <= next_g12_re;
+    total_g12_im  <= next_g12_im;
   end
 
-  assign read_first  = beat_first;
-  assign read_second = beat_second;
+  assign drain_pass    = total_pass;
+  assign drain_seg     = total_seg;
+  assign drain_nseg_m1 = total_nseg_m1;
+  assign drain_ca_re   = {total_ca_re[22], total_ca_re};
+  assign drain_ca_im   = {total_ca_im[22], total_ca_im};
+  assign drain_cb_re   = {total_cb_re[22], total_cb_re};
+  assign drain_cb_im   = {total_cb_im[22], total_cb_im};
+  assign drain_g11     = {1'b0, total_g11};
+  assign drain_g22     = {1'b0, total_g22};
+  assign drain_g12_re  = {total_g12_re[22], total_g12_re};
+  assign drain_g12_im  = {total_g12_im[22], total_g12_im};
 
 endmodule
 

@@ -24,10 +24,16 @@ module cce_eq_lane (
     input  wire [1:0]  pilot_a,
     input  wire [1:0]  pilot_b,
 
-    input  wire        ws_beat,
-    input  wire        ws_index,
+    input  wire        bank_we,
     input  wire        bank_sel,
-    input  wire [48:0] ws_data,
+    input  wire        ws_valid,
+    input  wire        ws_strong,
+    input  wire [15:0] ws_ha_re,
+    input  wire [15:0] ws_ha_im,
+    input  wire [15:0] ws_hb_re,
+    input  wire [15:0] ws_hb_im,
+    input  wire [15:0] ws_w_re,
+    input  wire [15:0] ws_w_im,
 
     output wire        eq_next_valid,
     output wire [1:0]  eq_next_pass,
@@ -72,33 +78,6 @@ module cce_eq_lane (
     wire [15:0] bank1_hb_im;
     wire [15:0] bank1_w_re;
     wire [15:0] bank1_w_im;
-
-    // Beat 0 waits in the load register, and both banks take a whole set
-    // from it and beat 1 together.
-    reg  [48:0] ws_first;
-
-    wire load_clk;
-
-    cce_clock_gate u_load_gate (
-        .clk         (clk),
-        .enable      (ws_beat & ~ws_index),
-        .scan_enable (scan_enable),
-        .gated_clk   (load_clk)
-    );
-
-    always @(posedge load_clk) begin
-        ws_first <= ws_data;
-    end
-
-    wire        bank_we   = ws_beat & ws_index;
-    wire        ws_valid  = ws_first[48];
-    wire [15:0] ws_ha_re  = ws_first[47:32];
-    wire [15:0] ws_ha_im  = ws_first[31:16];
-    wire [15:0] ws_hb_re  = ws_first[15:0];
-    wire        ws_strong = ws_data[48];
-    wire [15:0] ws_hb_im  = ws_data[47:32];
-    wire [15:0] ws_w_re   = ws_data[31:16];
-    wire [15:0] ws_w_im   = ws_data[15:0];
 
     cce_eq_bank u_bank0 (
         .clk         (clk),

@@ -141,9 +141,12 @@ module cce_ring_cdc (
   wire        payload_clk;
   wire        capture_clk;
 
+  // The request's synchronizer takes no core reset, so that the capture
+  // gate's enable below changes only at clock edges: after a core reset it
+  // shows the ring's request as it stands.
   cce_sync u_pilot_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (pilot_request_q),
     .q     (pilot_request_core)
   );
@@ -185,9 +188,16 @@ module cce_ring_cdc (
   wire pilot_drop = pilot_arrival && !core_idle;
 
   // The acknowledge rises on the edge that writes the SRAM, one cycle after
-  // the request is taken. A core reset before that edge clears both, so the
-  // ring keeps its request and the write is repeated after the reset.
-  always @(posedge core_clk or negedge core_rst_n) begin
+  // the request is taken. The pilot memory keeps its contents through a
+  // core reset, so the registers that lead to its pins take the reset only
+  // at clock edges: they never move inside the macro's window of an edge,
+  // and a write whose pilot_we has risen completes at its own address. The
+  // word is captured whenever a request arrives, whether it is written or
+  // dropped, so the capture gate's enable does not follow core_idle, which
+  // an asynchronous reset can move. A reset before the write edge clears
+  // the taken flag, so the ring keeps its request and the write is repeated
+  // after the reset.
+  always @(posedge core_clk) begin
     if (!core_rst_n) begin
       pilot_taken_q <= 1'b0;
       pilot_acknowledge_q <= 1'b0;
@@ -201,7 +211,7 @@ module cce_ring_cdc (
 
   cce_clock_gate u_capture_gate (
     .clk         (core_clk),
-    .enable      (pilot_accept),
+    .enable      (pilot_arrival),
     .scan_enable (scan_enable),
     .gated_clk   (capture_clk)
   );

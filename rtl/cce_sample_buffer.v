@@ -96,8 +96,20 @@ module cce_sample_buffer (
   reg [2:0]  open_split;
 
   // A new burst waits in the skid buffer while its buffer is still full.
-  wire blocked = head_first & buf_full[write_buffer];
+  // A burst that ends in an error before it needs its buffer is judged at
+  // once: a single-symbol burst is never blocked, and a waiting smp_first
+  // followed by another smp_first (framing) or by a smp_last (a two-symbol
+  // burst, a length error) is discarded when that symbol transfers.
+  wire blocked = head_first & ~head_last & buf_full[write_buffer];
   wire take    = head_valid & ~blocked;
+
+  wire                  second_valid = skid_count[1] | (skid_count[0] & accepted);
+  wire [ENTRY_BITS-1:0] second       = skid_count[1] ? skid_tail : in_entry;
+  wire                  second_first = second[16];
+  wire                  second_last  = second[17];
+  wire                  waiting      = ~skid_empty & blocked & second_valid;
+  wire                  drop_framing = waiting & second_first;
+  wire                  drop_length  = waiting & ~second_first & second_last;
 
   // Symbols past 2,048 are dropped, and the burst is handed over at its
   // last symbol, so that a first symbol before then still discards it.
@@ -110,8 +122,8 @@ module cce_sample_buffer (
   wire length_ok = count[0] & (count >= 12'd127);
   wire commit    = (close & ~at_limit & length_ok) | cut;
 
-  wire length_error = (close & ~at_limit & ~length_ok) | (start & head_last);
-  wire framing      = (start & burst_open) | (follow & ~burst_open);
+  wire length_error = (close & ~at_limit & ~length_ok) | (start & head_last) | drop_length;
+  wire framing      = (start & burst_open) | (follow & ~burst_open) | drop_framing;
 
   wire [11:0] commit_length = cut ? 12'd2048 : count + 12'd1;
 
@@ -231,10 +243,15 @@ module cce_sample_buffer (
   // Skid buffer update
   // ===========================================================================
 
-  wire pop  = take & ~skid_empty;
-  wire push = accepted & ~(take & skid_empty);
+  // A pop takes the head, or with drop_length the head and the symbol
+  // behind it, which is consumed at the port when the buffer holds one.
+  wire       pop       = (take & ~skid_empty) | drop_framing | drop_length;
+  wire       pop_two   = drop_length & skid_count[1];
+  wire       consume   = (take & skid_empty) | (drop_length & ~skid_count[1]);
+  wire       push      = accepted & ~consume;
+  wire [1:0] remaining = skid_count - {pop_two, pop & ~pop_two};
 
-  wire [1:0] skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+  wire [1:0] skid_count_next = remaining + {1'b0, push};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,21 +261,21 @@ module cce_sample_buffer (
     end
   end
 
-  // Symbols wait here only while ready is low, and ready rises again only
-  // after the wait ends, so a push and a pop never meet in one cycle.
+  // A push and a pop meet when a burst buffer frees in the cycle that one
+  // of the two symbols after the port closes transfers.
   always @(posedge clk) begin
-    if (push & skid_empty) begin
+    if (push & (remaining == 2'd0)) begin
       skid_head <= in_entry;
-    end else if (pop & (skid_count == 2'd2)) begin
+    end else if (pop & ~pop_two & skid_count[1]) begin
       skid_head <= skid_tail;
     end
-    if (push & ~skid_empty) begin
+    if (push & (remaining == 2'd1)) begin
       skid_tail <= in_entry;
     end
   end
 
   always @(posedge clk) begin
-    assert (!(push && pop)) else $error("cce_sample_buffer: skid buffer push and pop in one cycle");
+    assert (!(push && remaining == 2'd2)) else $error("cce_sample_buffer: skid buffer overflow");
   end
 
   // ===========================================================================

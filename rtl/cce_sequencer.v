@@ -266,12 +266,30 @@ module cce_sequencer #(
   wire [6:0] next_group  = word[9:3] + 7'd1;
   wire       dec_fetch   = issue & (word[1:0] == 2'd0) & pass[1];
 
+  // The pilot memory keeps its contents through a core reset, so its read
+  // controls, which share the macro's pins with the write, take the reset
+  // only at clock edges.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_rd_en   <= 1'b0;
+      pilot_rd_addr <= 8'd0;
+    end else if (start) begin
+      pilot_rd_en   <= 1'b1;
+      pilot_rd_addr <= 8'd0;
+    end else if (group_start) begin
+      pilot_rd_en   <= 1'b1;
+      pilot_rd_addr <= {1'b0, next_group};
+    end else if (pilot_rd_en & ~pilot_rd_addr[7]) begin
+      pilot_rd_addr <= {1'b1, pilot_rd_addr[6:0]};
+    end else begin
+      pilot_rd_en <= 1'b0;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_rd_en     <= 4'd0;
       smp_rd_addr   <= 9'd0;
-      pilot_rd_en   <= 1'b0;
-      pilot_rd_addr <= 8'd0;
       dec0_rd_en    <= 1'b0;
       dec1_rd_en    <= 1'b0;
       dec_rd_addr   <= 8'd0;
@@ -279,18 +297,6 @@ module cce_sequencer #(
       smp_rd_en <= {3'd0, issue} << {read_buffer, word[0]};
       if (issue) begin
         smp_rd_addr <= word[9:1];
-      end
-
-      if (start) begin
-        pilot_rd_en   <= 1'b1;
-        pilot_rd_addr <= 8'd0;
-      end else if (group_start) begin
-        pilot_rd_en   <= 1'b1;
-        pilot_rd_addr <= {1'b0, next_group};
-      end else if (pilot_rd_en & ~pilot_rd_addr[7]) begin
-        pilot_rd_addr <= {1'b1, pilot_rd_addr[6:0]};
-      end else begin
-        pilot_rd_en <= 1'b0;
       end
 
       dec0_rd_en <= (start & (pass_next == PASS_P2)) | (dec_fetch & (pass == PASS_P2));

@@ -8,18 +8,35 @@ module cce_solver (
   input  wire        rst_n,
   input  wire        scan_enable,
 
-  input  wire        drain_valid,
-  input  wire        drain_parity,
-  output reg         reading,
-  output reg         read_parity,
-  output reg  [1:0]  read_beat,
-  input  wire [1:0]  read_pass,
-  input  wire [3:0]  read_seg,
-  input  wire [3:0]  read_nseg_m1,
-  input  wire [23:0] lane0_read_first,
-  input  wire [23:0] lane0_read_second,
-  input  wire [23:0] lane1_read_first,
-  input  wire [23:0] lane1_read_second,
+  input  wire        lane0_drain_valid,
+  input  wire [1:0]  lane0_drain_pass,
+  input  wire [3:0]  lane0_drain_seg,
+  input  wire [3:0]  lane0_drain_nseg_m1,
+  input  wire [23:0] lane0_drain_ca_re,
+  input  wire [23:0] lane0_drain_ca_im,
+  input  wire [23:0] lane0_drain_cb_re,
+  input  wire [23:0] lane0_drain_cb_im,
+  input  wire [23:0] lane0_drain_g11,
+  input  wire [23:0] lane0_drain_g22,
+  input  wire [23:0] lane0_drain_g12_re,
+  input  wire [23:0] lane0_drain_g12_im,
+
+  // Both lanes drain in the same cycle with the same tag, so the solver
+  // takes the tag from lane 0 and leaves lane 1's copy unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire        lane1_drain_valid,
+  input  wire [1:0]  lane1_drain_pass,
+  input  wire [3:0]  lane1_drain_seg,
+  input  wire [3:0]  lane1_drain_nseg_m1,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [23:0] lane1_drain_ca_re,
+  input  wire [23:0] lane1_drain_ca_im,
+  input  wire [23:0] lane1_drain_cb_re,
+  input  wire [23:0] lane1_drain_cb_im,
+  input  wire [23:0] lane1_drain_g11,
+  input  wire [23:0] lane1_drain_g22,
+  input  wire [23:0] lane1_drain_g12_re,
+  input  wire [23:0] lane1_drain_g12_im,
 
   input  wire        pass_load,
   input  wire [1:0]  pass_load_pass,
@@ -30,10 +47,16 @@ module cce_solver (
   output wire [1:0]  solve_pass,
   output wire [3:0]  solve_seg,
 
-  output reg         ws_beat,
-  output reg         ws_index,
+  output reg         bank_we,
   output reg         bank_sel,
-  output wire [48:0] ws_data,
+  output reg         ws_valid,
+  output reg         ws_strong,
+  output reg  [15:0] ws_ha_re,
+  output reg  [15:0] ws_ha_im,
+  output reg  [15:0] ws_hb_re,
+  output reg  [15:0] ws_hb_im,
+  output reg  [15:0] ws_w_re,
+  output reg  [15:0] ws_w_im,
 
   output reg         rec_push,
   output reg  [31:0] rec_data
@@ -46,10 +69,8 @@ module cce_solver (
   // Every solve runs the same fixed program. The counter starts at -1 for
   // the scaling step, and each name is the step whose clock edge ends the
   // action. The bank write leaves at STEP_RESULT, 46 cycles after the
-  // holding register takes the first beat of the drain.
+  // holding register captures the drain.
   localparam [5:0] STEP_SCALE      = 6'd63;
-  localparam [5:0] STEP_CORR_EXP   = 6'd1;   // c_A c_B exponent taken
-  localparam [5:0] STEP_CORR_SCALE = 6'd2;   // c_A c_B scaled
   localparam [5:0] STEP_GRAM       = 6'd3;   // g11 g22 product kept
   localparam [5:0] STEP_DET        = 6'd5;   // det leaves the accumulator
   localparam [5:0] STEP_FLOOR      = 6'd6;   // floor check, det leading zeros
@@ -74,114 +95,61 @@ module cce_solver (
   reg  [5:0] step;
 
   // =========================================================================
-  // Drain reads
+  // Holding register
   // =========================================================================
 
-  // A drained set is read in four beats: G11 and G22 into the holding
-  // register, then G12, c_A and c_B straight into the working registers
-  // while the solve runs its first steps. The first beat is taken exactly
-  // where release 1.0 captured the whole drain, so every solve starts and
-  // ends on the same edge as before. While the solver does not read, each
-  // lane shows the first beat of its newest set.
   reg        hold_full;
   reg  [1:0] hold_pass;
   reg  [3:0] hold_seg;
   reg  [3:0] hold_nseg_m1;
+  reg [23:0] hold_ca_re;
+  reg [23:0] hold_ca_im;
+  reg [23:0] hold_cb_re;
+  reg [23:0] hold_cb_im;
   reg [23:0] hold_g11;
   reg [23:0] hold_g22;
+  reg [23:0] hold_g12_re;
+  reg [23:0] hold_g12_im;
 
   wire start = hold_full && !active;
-
-  // sets waiting in the lanes, one per segment parity
-  reg  [1:0] drain_waiting;
-  reg        drain_older;
-
-  wire [1:0] drain_arrived = {drain_valid && drain_parity, drain_valid && !drain_parity};
-  wire [1:0] drain_ready   = drain_waiting | drain_arrived;
-  wire       read_next     = (drain_waiting != 2'b00) ? (drain_waiting[1] && (drain_older || !drain_waiting[0]))
-                                                      : drain_parity;
-
-  // A read takes its first beat only in a cycle after which no solve runs,
-  // so the solve starts on the beat that brings G12.
-  wire read_idle  = !reading && !hold_full;
-  wire free_now   = !active || (step == STEP_DONE);
-  wire free_next  = !active || (step == STEP_DONE - 6'd1) || (step == STEP_DONE);
-  wire take_new   = read_idle && drain_valid && (drain_waiting == 2'b00) && free_now;
-  wire schedule   = read_idle && !take_new && (drain_ready != 2'b00) && free_next;
-  wire first_beat = take_new || (reading && (read_beat == 2'd0));
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_waiting <= 2'b00;
-      drain_older   <= 1'b0;
-      reading       <= 1'b0;
-      read_parity   <= 1'b0;
-      read_beat     <= 2'd0;
-    end else begin
-      if (schedule) begin
-        drain_waiting <= drain_ready & ~(2'b01 << read_next);
-        drain_older   <= !read_next;
-      end else if (!take_new) begin
-        drain_waiting <= drain_ready;
-        if (drain_waiting == 2'b00)
-          drain_older <= drain_parity;
-      end
-      if (take_new) begin
-        reading     <= 1'b1;
-        read_parity <= drain_parity;
-        read_beat   <= 2'd1;
-      end else if (schedule) begin
-        reading     <= 1'b1;
-        read_parity <= read_next;
-        read_beat   <= 2'd0;
-      end else if (reading) begin
-        reading   <= (read_beat != 2'd3);
-        read_beat <= read_beat + 2'd1;
-      end
-    end
-  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       hold_full <= 1'b0;
-    else if (first_beat)
+    else if (lane0_drain_valid)
       hold_full <= 1'b1;
     else if (start)
       hold_full <= 1'b0;
   end
 
-  // lane 0 and lane 1 summed as the beats arrive
-  wire [23:0] beat_first  = lane0_read_first + lane1_read_first;
-  wire [23:0] beat_second = lane0_read_second + lane1_read_second;
-
   wire hold_clk;
 
   cce_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (first_beat),
+    .enable      (lane0_drain_valid),
     .scan_enable (scan_enable),
     .gated_clk   (hold_clk)
   );
 
   always @(posedge hold_clk) begin
-    hold_pass    <= read_pass;
-    hold_seg     <= read_seg;
-    hold_nseg_m1 <= read_nseg_m1;
-    hold_g11     <= beat_first;
-    hold_g22     <= beat_second;
+    hold_pass    <= lane0_drain_pass;
+    hold_seg     <= lane0_drain_seg;
+    hold_nseg_m1 <= lane0_drain_nseg_m1;
+    hold_ca_re   <= lane0_drain_ca_re + lane1_drain_ca_re;
+    hold_ca_im   <= lane0_drain_ca_im + lane1_drain_ca_im;
+    hold_cb_re   <= lane0_drain_cb_re + lane1_drain_cb_re;
+    hold_cb_im   <= lane0_drain_cb_im + lane1_drain_cb_im;
+    hold_g11     <= lane0_drain_g11 + lane1_drain_g11;
+    hold_g22     <= lane0_drain_g22 + lane1_drain_g22;
+    hold_g12_re  <= lane0_drain_g12_re + lane1_drain_g12_re;
+    hold_g12_im  <= lane0_drain_g12_im + lane1_drain_g12_im;
   end
 
-  always @(posedge clk) begin
-    assert (!(drain_valid && drain_waiting[drain_parity])) else $error("cce_solver: drained set overwritten before it was read");
-    assert (!(drain_valid && reading && (read_parity == drain_parity))) else $error("cce_solver: drained set overwritten while it was read");
-    assert (!(reading && (read_beat == 2'd1) && !start)) else $error("cce_solver: second drain beat without a solve start");
-  end
-
-  assign hold_busy = hold_full || (drain_waiting != 2'b00) || (reading && (read_beat == 2'd0));
-  assign busy      = hold_busy || reading || active;
+  assign hold_busy = hold_full;
+  assign busy      = hold_full || active;
 
   // =========================================================================
-  // Scaling of the totals
+  // Scaling of the held totals (steps 1 and 2)
   // =========================================================================
 
   // bit j set when the exponent is at least j + 1
@@ -218,11 +186,12 @@ module cce_solver (
   endfunction
 
   wire [3:0]  gram_shift = exponent(hold_g11[23:15] | hold_g22[23:15]);
+  wire [3:0]  corr_shift = exponent(magnitude_reach(hold_ca_re) | magnitude_reach(hold_ca_im)
+                                  | magnitude_reach(hold_cb_re) | magnitude_reach(hold_cb_im));
 
-  // Exponents are taken before the totals are scaled in place, to keep the
-  // encoders and the shifters in separate cycles. The Gram terms are scaled
-  // in the step after the start and the correlations, which arrive two and
-  // three beats later, in step 2.
+  // Exponents are taken with the totals and the totals are scaled in place
+  // one step later, to keep the encoders and the shifters in separate
+  // cycles.
   reg  [1:0]  work_pass;
   reg  [3:0]  work_seg;
   reg  [3:0]  work_nseg_m1;
@@ -238,14 +207,7 @@ module cce_solver (
   reg  [23:0] cb_re;
   reg  [23:0] cb_im;
 
-  wire scale_step      = active && (step == STEP_SCALE);
-  wire corr_exp_step   = active && (step == STEP_CORR_EXP);
-  wire corr_scale_step = active && (step == STEP_CORR_SCALE);
-  wire corr_a_beat     = reading && (read_beat == 2'd2);
-  wire corr_b_beat     = reading && (read_beat == 2'd3);
-
-  wire [3:0]  corr_shift = exponent(magnitude_reach(ca_re) | magnitude_reach(ca_im)
-                                  | magnitude_reach(cb_re) | magnitude_reach(cb_im));
+  wire scale_step = active && (step == STEP_SCALE);
 
   wire [23:0] g11_scaled    = g11 >> work_gram_shift;
   wire [23:0] g22_scaled    = g22 >> work_gram_shift;
@@ -267,58 +229,40 @@ module cce_solver (
       work_seg        <= hold_seg;
       work_nseg_m1    <= hold_nseg_m1;
       work_gram_shift <= gram_shift;
-    end
-    if (corr_exp_step)
       work_corr_shift <= corr_shift;
+    end
     if (scale_step)
       work_g12_over <= !(g12_re_range && g12_im_range);
   end
 
-  wire gram_clk;
-  wire corr_clk;
+  wire work_clk;
 
-  cce_clock_gate u_gram_gate (
+  cce_clock_gate u_work_gate (
     .clk         (clk),
     .enable      (start || scale_step),
     .scan_enable (scan_enable),
-    .gated_clk   (gram_clk)
+    .gated_clk   (work_clk)
   );
 
-  cce_clock_gate u_corr_gate (
-    .clk         (clk),
-    .enable      (corr_a_beat || corr_b_beat || corr_scale_step),
-    .scan_enable (scan_enable),
-    .gated_clk   (corr_clk)
-  );
-
-  always @(posedge gram_clk) begin
+  always @(posedge work_clk) begin
     if (start) begin
       g11    <= hold_g11;
       g22    <= hold_g22;
-      g12_re <= beat_first;
-      g12_im <= beat_second;
+      g12_re <= hold_g12_re;
+      g12_im <= hold_g12_im;
+      ca_re  <= hold_ca_re;
+      ca_im  <= hold_ca_im;
+      cb_re  <= hold_cb_re;
+      cb_im  <= hold_cb_im;
     end else begin
       g11    <= g11_scaled;
       g22    <= g22_scaled;
       g12_re <= g12_re_scaled;
       g12_im <= g12_im_scaled;
-    end
-  end
-
-  always @(posedge corr_clk) begin
-    if (corr_a_beat) begin
-      ca_re <= beat_first;
-      ca_im <= beat_second;
-    end
-    if (corr_b_beat) begin
-      cb_re <= beat_first;
-      cb_im <= beat_second;
-    end
-    if (corr_scale_step) begin
-      ca_re <= ca_re_scaled;
-      ca_im <= ca_im_scaled;
-      cb_re <= cb_re_scaled;
-      cb_im <= cb_im_scaled;
+      ca_re  <= ca_re_scaled;
+      ca_im  <= ca_im_scaled;
+      cb_re  <= cb_re_scaled;
+      cb_im  <= cb_im_scaled;
     end
   end
 
@@ -723,16 +667,16 @@ module cce_solver (
   reg  [15:0] saved1_w_im;
 
   // pass start bank loads, bank 0 then bank 1
-  reg  [1:0] load_delay;
+  reg         load_second;
 
   wire clear_saved = pass_load && (pass_load_pass == 2'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_delay  <= 2'b00;
+      load_second <= 1'b0;
       saved_valid <= 2'b00;
     end else begin
-      load_delay <= {load_delay[0], pass_load};
+      load_second <= pass_load;
       if (clear_saved)
         saved_valid <= 2'b00;
       else if (save_write)
@@ -777,161 +721,54 @@ module cce_solver (
     saved1_w_im   <= shift_out;
   end
 
-  // =========================================================================
-  // Weight set transfer
-  // =========================================================================
-
-  // The second saved set follows the first by two cycles, after both beats
-  // of the first have left.
-  wire load_first  = pass_load;
-  wire load_second = load_delay[1];
-  wire load_any    = load_first || load_second;
-  wire load_index  = load_second;
-  wire load_valid  = load_index ? saved_valid[1] : saved_valid[0];
+  // weight set broadcast
+  wire load_first = pass_load;
+  wire load_any   = load_first || load_second;
+  wire load_index = load_second;
+  wire load_valid = load_index ? saved_valid[1] : saved_valid[0];
   // A P1 load clears the saved sets at its first edge, so the second load
   // already reads them invalid.
-  wire load_keep   = load_valid && !clear_saved;
-  wire send        = load_any || bank_write;
-
-  // The beats are taken from the saved sets or the results, which hold
-  // still for at least two cycles after a send, so only the weight's
-  // imaginary part, which is the shifter's output, needs a register.
-  reg  [15:0] weight_im;
-  reg  [1:0]  ws_source;
-  reg         ws_keep;
-
-  localparam [1:0] SOURCE_SAVED0 = 2'd0;
-  localparam [1:0] SOURCE_SAVED1 = 2'd1;
-  localparam [1:0] SOURCE_RESULT = 2'd2;
-
-  wire weight_clk;
-
-  cce_clock_gate u_weight_gate (
-    .clk         (clk),
-    .enable      (bank_write),
-    .scan_enable (scan_enable),
-    .gated_clk   (weight_clk)
-  );
-
-  always @(posedge weight_clk) begin
-    weight_im <= shift_out;
-  end
+  wire load_keep  = load_valid && !clear_saved;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ws_source <= SOURCE_SAVED0;
-      ws_keep   <= 1'b0;
-    end else if (send) begin
-      ws_source <= load_any ? {1'b0, load_index} : SOURCE_RESULT;
-      ws_keep   <= load_any ? load_keep : 1'b1;
-    end
-  end
-
-  reg         ws_strong;
-  reg  [15:0] ws_ha_re;
-  reg  [15:0] ws_ha_im;
-  reg  [15:0] ws_hb_re;
-  reg  [15:0] ws_hb_im;
-  reg  [15:0] ws_w_re;
-  reg  [15:0] ws_w_im;
-
-  always @(*) begin
-    case (ws_source)
-      SOURCE_SAVED0: begin
-        ws_strong = saved0_strong;
-        ws_ha_re  = saved0_ha_re;
-        ws_ha_im  = saved0_ha_im;
-        ws_hb_re  = saved0_hb_re;
-        ws_hb_im  = saved0_hb_im;
-        ws_w_re   = saved0_w_re;
-        ws_w_im   = saved0_w_im;
-      end
-      SOURCE_SAVED1: begin
-        ws_strong = saved1_strong;
-        ws_ha_re  = saved1_ha_re;
-        ws_ha_im  = saved1_ha_im;
-        ws_hb_re  = saved1_hb_re;
-        ws_hb_im  = saved1_hb_im;
-        ws_w_re   = saved1_w_re;
-        ws_w_im   = saved1_w_im;
-      end
-      default: begin
-        ws_strong = b_stronger;
-        ws_ha_re  = ha_re;
-        ws_ha_im  = ha_im;
-        ws_hb_re  = hb_re;
-        ws_hb_im  = hb_im;
-        ws_w_re   = weight_re;
-        ws_w_im   = weight_im;
-      end
-    endcase
-  end
-
-  // two beats a set, the bank is loaded with the second
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ws_beat  <= 1'b0;
-      ws_index <= 1'b0;
+      bank_we  <= 1'b0;
       bank_sel <= 1'b0;
     end else begin
-      if (send) begin
-        ws_beat  <= 1'b1;
-        ws_index <= 1'b0;
-        bank_sel <= load_any ? load_index : work_seg[0];
-      end else begin
-        ws_beat  <= ws_beat && !ws_index;
-        ws_index <= ws_beat && !ws_index;
-      end
+      bank_we  <= load_any || bank_write;
+      bank_sel <= load_any ? load_index : work_seg[0];
     end
   end
 
-  // an invalid set is sent as zeros
-  wire [48:0] ws_first  = {ws_keep, ws_ha_re, ws_ha_im, ws_hb_re};
-  wire [48:0] ws_second = {ws_strong, ws_hb_im, ws_w_re, ws_w_im};
+  wire ws_clk;
 
-  assign ws_data = (ws_index ? ws_second : ws_first) & {49{ws_keep}};
+  cce_clock_gate u_ws_gate (
+    .clk         (clk),
+    .enable      (load_any || bank_write),
+    .scan_enable (scan_enable),
+    .gated_clk   (ws_clk)
+  );
 
-  // =========================================================================
-  // Deadline checks
-  // =========================================================================
-
-  // The bank for segment s + 2 must load within 61 edges of segment s's
-  // drain, and bank 0 within 7 edges of the edge that raises pass_load.
-  // The counters feed only the assertions.
-  localparam [5:0] LOOP_DEADLINE = 6'd61;
-  localparam [5:0] LOAD_DEADLINE = 6'd7;
-
-  reg  [5:0] drain_age [0:1];
-  reg  [5:0] load_age;
-  reg        ws_result;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_age[0] <= 6'd63;
-      drain_age[1] <= 6'd63;
-      load_age     <= 6'd63;
-      ws_result    <= 1'b0;
+  always @(posedge ws_clk) begin
+    if (load_any) begin
+      ws_valid  <= load_keep;
+      ws_strong <= load_keep && (load_index ? saved1_strong : saved0_strong);
+      ws_ha_re  <= load_keep ? (load_index ? saved1_ha_re : saved0_ha_re) : 16'd0;
+      ws_ha_im  <= load_keep ? (load_index ? saved1_ha_im : saved0_ha_im) : 16'd0;
+      ws_hb_re  <= load_keep ? (load_index ? saved1_hb_re : saved0_hb_re) : 16'd0;
+      ws_hb_im  <= load_keep ? (load_index ? saved1_hb_im : saved0_hb_im) : 16'd0;
+      ws_w_re   <= load_keep ? (load_index ? saved1_w_re : saved0_w_re) : 16'd0;
+      ws_w_im   <= load_keep ? (load_index ? saved1_w_im : saved0_w_im) : 16'd0;
     end else begin
-      drain_age[0] <= (drain_valid && !drain_parity) ? 6'd1 : drain_age[0] + {5'd0, drain_age[0] != 6'd63};
-      drain_age[1] <= (drain_valid && drain_parity) ? 6'd1 : drain_age[1] + {5'd0, drain_age[1] != 6'd63};
-      load_age     <= pass_load ? 6'd1 : load_age + {5'd0, load_age != 6'd63};
-      if (send)
-        ws_result <= !load_any;
+      ws_valid  <= 1'b1;
+      ws_strong <= b_stronger;
+      ws_ha_re  <= ha_re;
+      ws_ha_im  <= ha_im;
+      ws_hb_re  <= hb_re;
+      ws_hb_im  <= hb_im;
+      ws_w_re   <= weight_re;
+      ws_w_im   <= shift_out;
     end
-  end
-
-  wire bank_load = ws_beat && ws_index;
-
-  always @(posedge clk) begin
-    assert (!(bank_load && ws_result && ({1'b0, drain_age[bank_sel]} + 7'd1 > {1'b0, LOOP_DEADLINE})))
-      else $error("cce_solver: bank %0d loaded %0d edges after its drain, deadline %0d", bank_sel, {1'b0, drain_age[bank_sel]} + 7'd1, LOOP_DEADLINE);
-    assert (!(bank_load && !ws_result && !bank_sel && ({1'b0, load_age} + 7'd1 > {1'b0, LOAD_DEADLINE})))
-      else $error("cce_solver: bank 0 loaded %0d edges after pass_load, deadline %0d", {1'b0, load_age} + 7'd1, LOAD_DEADLINE);
-  end
-
-  always @(posedge clk) begin
-    assert (!(send && ws_beat && !ws_index)) else $error("cce_solver: weight set sent before the last one's second beat");
-    assert (!(load_any && bank_write)) else $error("cce_solver: solve result and pass load in one cycle");
   end
 
   // estimate record
