@@ -352,7 +352,7 @@ Pilot write while the core is not idle             dropped and STATUS bit 1 set,
 PDATA3 write while STATUS bit 6 is high            dropped and STATUS bit 2 set, with no request sent and PADDR unchanged
 PADDR or PDATA0 to PDATA2 write during a crossing  the crossing keeps the word and address it captured, and the writes prepare the next word
 Pilot write, then at once a write setting run      the pilot request reaches the core first and is written if the core was idle, so the order on the ring is kept
-Write clearing run, then at once a pilot write     dropped with STATUS bit 1 unless the core was already idle, because the core stays busy until run has crossed and the bursts have drained
+Write clearing run, then at once a pilot write     written if run has reached the core and the core is idle when the request arrives, and otherwise dropped with STATUS bit 1 (order free)
 CTRL or SPLIT write with bursts in flight          the bursts keep their code, and only later bursts see the change
 run cleared with a burst open or stored            the open burst is received to its end, and the stored bursts are processed and output
 STATUS write against a sticky event                free for an event within the crossing time on either side of byte 3 of the write, and a later event sets its bit again
