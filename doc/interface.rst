@@ -99,8 +99,9 @@ smp_ready is low in the cases below and high otherwise.
 - The core copy of the configuration has not been loaded since the last core reset (Section 6.2).
 - No burst is open and the core copy of CTRL.run is 0.
 - No burst is open and neither burst buffer is free.
+- A smp_first waits in the skid buffer for a burst buffer.
 
-While a burst is open, smp_ready stays high whatever CTRL.run is, so a burst whose smp_first has transferred is received to its end.
+While a burst that has a burst buffer is open, smp_ready stays high whatever CTRL.run is, so a burst whose smp_first has transferred is received to its end.
 
 3.2 Bursts
 ----------
