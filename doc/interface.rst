@@ -263,7 +263,7 @@ The STATUS bits are listed below. A sticky bit is set by its event and cleared b
 ===  ======  ======================================================================
 Bit  Type    Set while or when
 ===  ======  ======================================================================
-0    live    the core is idle, which means that its copy of CTRL.run is 0, no transferred symbol is waiting, no burst is open or stored, and the output FIFOs and port registers are empty
+0    live    the core is idle, which means that its copy of CTRL.run is 0, no transferred symbol is waiting, no burst is open or stored, and the output FIFOs and port registers are empty. It reads 0 while the core is in reset.
 1    sticky  a pilot write was dropped because the core was not idle when it arrived
 2    sticky  a pilot write was dropped because the previous one was still crossing
 3    sticky  an overlong burst was cut (Section 3.2)
