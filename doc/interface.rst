@@ -329,8 +329,10 @@ Symbol and record outputs   sym_valid and est_valid fall at once and a beat or r
                             on offer is withdrawn
 Ring port                   unaffected, messages are answered during the reset           ring_out_frame low, a message in progress is cut
 Registers IDENT to PDATA3   kept                                                         reset values
-STATUS, BURSTS, CUTS        bits 1, 3, 4 and 5 cleared, the rest kept, dropped bursts    cleared, events during the reset are not recorded
-                            not counted
+STATUS, BURSTS, CUTS        bits 1, 3, 4 and 5 cleared and the rest kept. A burst        cleared, events during the reset are not recorded
+                            dropped before the end of its P3 is not counted, and one
+                            dropped after it may be. A count event within the crossing
+                            time before the reset may or may not be recorded
 Core copy of CTRL, SPLIT    reset values, then loaded again from the ring registers      reset values
 Pilot write crossing        completes after the reset, written whole or dropped with     written whole or not at all (order free)
                             STATUS bit 1 (order free)
