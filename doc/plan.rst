@@ -131,9 +131,9 @@ A segment that fails the floor or the weight keeps the previous weight (Section 
 4.4 Schedule
 ------------
 
-A pass starts when all of the following hold. The rules keep a lane's drain registers from being overwritten before the solver has read them and the decision memories from being read and written in one cycle.
+A pass starts when all of the following hold. The rules keep the solver's single holding register from being overwritten and the decision memories from being read and written in one cycle.
 
-- No drained set is waiting for its first read beat, and the solver's holding register is empty (Section 4.8).
+- The solver's holding register is empty (Section 4.8).
 - For P1R, P2 and P3, the solves of segments 0 and 1 of the previous correlating pass are complete.
 - For P2 and P3, the last decision write of the previous pass has completed at least one cycle earlier.
 - For P1, a full burst buffer is waiting.
@@ -176,38 +176,23 @@ Two limits of the algorithm itself are known. The P1 estimate from pilots alone 
 4.8 Segment loop transfers
 --------------------------
 
-The segment totals travel from the correlator lanes to the solver, and the weight sets from the solver to the equalizer lanes, over narrow buses. The lanes and the solver stand far apart in the middle channel, and a full-width transfer in one cycle would take 384 drain wires and 98 weight wires across its centre.
+The segment totals travel from the correlator lanes to the solver, and the weight sets from the solver to the equalizer lanes, each in one cycle. At the end of a segment both lanes load their drain registers with the eight totals and the tag (pass, segment, last segment of the burst) on the same edge, and lane 0 raises drain_valid for one cycle. The solver's holding register takes the sums of the two lanes' totals on the next edge, and the solve starts one edge later when no solve is running. A solve's weight set (valid, strong, h_A, h_B and w, 98 bits) goes to both equalizer lanes in one cycle with the bank select, and the selected bank loads it on the next edge. At a pass start the solver sends saved set 0 and then saved set 1 on consecutive edges.
 
-Each correlator lane has two sets of drain registers, selected by the parity of the segment index, each holding the eight totals and the tag (pass, segment, last segment of the burst). A partial last segment of 2 to 126 symbols drains 1 to 63 cycles after the segment before it, so the earlier set must stay intact until the solver has read it. Both lanes load their sets on the same edge, and lane 0 raises drain_valid with the set's parity for one cycle. The solver reads a set in four beats of two totals each, with lane 0 and lane 1 summed as they arrive. It drives reading, the parity and the beat index to both lanes from its own registers, and while reading is low each lane shows the first beat of its newest set. The beats are listed below.
+The budgets below count edges of core_clk. The segment loop runs from the edge that loads a lane's drain registers for segment s to the edge that loads the bank for segment s + 2. Its deadline is 61 edges, because with two lanes and a full segment s + 1 the first word of segment s + 2 reaches the first equalizer stage that reads the bank 62 edges after that drain. The pass start runs from the edge that raises pass_load to the edge that loads bank 0, and the first word of the pass reads bank 0 one edge after the deadline of 7. The steps are listed below.
 
-====  ===================  ===============================
-Beat  Totals               Destination in the solver
-====  ===================  ===============================
-0     G11, G22, tag        holding register
-1     G12 re, G12 im       working registers, at the start
-2     c_A re, c_A im       working registers
-3     c_B re, c_B im       working registers
-====  ===================  ===============================
+===================================  =====  ========
+Step                                 Edges  Deadline
+===================================  =====  ========
+Drain to holding register            1
+Holding register to solve start      1
+Solve start to weight set sent       44
+Weight set sent to bank load         1
+Drain to bank load                   47     61
+pass_load to bank 0 load             2      7
+pass_load to bank 1 load             3
+===================================  =====  ========
 
-The first beat is taken in the cycle after the drain when the solver has no solve in the next cycle, which is exactly where the whole drain was captured before, and the solve starts on the second beat. Otherwise the set waits, and its first beat is read in the last step of the running solve. The solver keeps a waiting bit for each parity and the parity of the older waiting set, so two drains are read in the order in which they arrived. The Gram terms are scaled in the step after the start as before. The correlation totals arrive in steps -1 and 0, their exponent is taken in step 1 and they are scaled in step 2, one step before the multiplier first reads them. Every solve therefore starts and ends on the same edge as with a one-cycle drain, and the pass-start rule of Section 4.4 sees the same holding-register state in every cycle.
-
-A weight set is 98 bits: valid, strong, h_A, h_B and w. The solver sends it in two beats of 49 bits on one bus shared by both equalizer lanes, with a beat strobe, a beat index and the bank select. Beat 0 carries valid, h_A and the real part of h_B, and beat 1 carries strong, the imaginary part of h_B and w. Each equalizer lane keeps beat 0 in a load register beside its banks and copies the load register and beat 1 into the selected bank on the edge that takes beat 1, so a bank never holds half of one set and half of another. At a pass start the solver sends saved set 0 and then saved set 1, four beats in all.
-
-The budgets below count edges of core_clk. The segment loop runs from the edge that loads a lane's drain registers for segment s to the edge that loads the bank for segment s + 2. Its deadline is 61 edges, because with two lanes and a full segment s + 1 the first word of segment s + 2 reaches the first equalizer stage that reads the bank 62 edges after that drain. The pass start runs from the edge that raises pass_load to the edge that loads bank 0, and the first word of the pass reads bank 0 one edge after the deadline of 7.
-
-===================================  ===========  ===========  ========
-Step                                 Release 1.0  Release 1.1  Deadline
-===================================  ===========  ===========  ========
-Drain to first beat held             1            1
-First beat to solve start            1            1
-Solve start to weight set sent       44           44
-Weight set sent to bank load         1            2
-Drain to bank load                   47           48           61
-pass_load to bank 0 load             2            3            7
-pass_load to bank 1 load             3            5
-===================================  ===========  ===========  ========
-
-No solve may send its result during the four beats of a pass load. A result and a pass load never meet, because a pass starts only after the drains of the previous pass have reached the holding register, the solves of segments 0 and 1 are complete, and the last two segments of a pass write no bank. The RTL asserts the loop deadline, the pass-start deadline, the separation of results and loads, the read order and that no drain set is overwritten before it is read, each at its exact edge. The symbol stream, the records, smp_ready and the burst period are the same as with one-cycle transfers in every cycle.
+A solve's result and a pass load never meet on the weight bus, because a pass starts only after the holding register has emptied and the solves of segments 0 and 1 are complete, and the last two segments of a pass write no bank.
 
 5 Bursts
 ========
@@ -226,6 +211,8 @@ Symbol outside any burst           accepted and discarded, framing error
 
 A framing error is counted for each stray symbol and for each smp_first inside an open burst. A cut burst stays open until smp_last and the symbols past 2,048 are discarded without a further error. A burst still open when a core reset arrives is dropped.
 
+A smp_first that finds no free burst buffer waits in the skid buffer (Section 6.1). A burst that ends in an error before it needs a buffer is judged at once instead. A single-symbol burst never waits, and a waiting smp_first is discarded when the next symbol transfers with smp_first (a framing error) or with smp_last (a two-symbol burst, a length error), so both errors reach STATUS at the transfer of the symbol that causes them.
+
 The sample word of symbols 2m and 2m + 1 is {Q(2m+1), I(2m+1), Q(2m), I(2m)}, with I(2m) in bits 7:0. Word m goes to the even bank when m is even and to the odd bank otherwise, at address m >>> 1.
 
 The pilot memory holds user A's pilots in words 0 to 127 and user B's in 128 to 255. Symbol k of a user is in word k >>> 4, bits 2(k mod 16) + 1 to 2(k mod 16). A decision memory holds symbol k in word k >>> 3, bits 4(k mod 8) + 3 to 4(k mod 8), with the index in the low three bits and the valid flag on top.
@@ -236,7 +223,7 @@ The pilot memory holds user A's pilots in words 0 to 127 and user B's in 128 to 
 6.1 Sample input
 ----------------
 
-The sample port is a valid/ready receiver. A symbol transfers on a rising core_clk edge where smp_valid and smp_ready are both high. smp_ready comes straight from a register, so it falls up to two cycles after the condition that closes the port, and a two-entry skid buffer keeps the symbols that transfer in those cycles. No symbol transfers while smp_ready is low. smp_ready is low while the core is in reset, until the configuration has been loaded after a core reset, while no burst is open and CTRL.run is 0, and while no burst buffer is free for a new burst.
+The sample port is a valid/ready receiver. A symbol transfers on a rising core_clk edge where smp_valid and smp_ready are both high. smp_ready comes straight from a register, so it falls up to two cycles after the condition that closes the port, and a two-entry skid buffer keeps the symbols that transfer in those cycles. The skid buffer can take in a symbol and pass one on in the same cycle, which happens when a burst buffer frees as a symbol transfers. No symbol transfers while smp_ready is low. smp_ready is low while the core is in reset, until the configuration has been loaded after a core reset, while no burst is open and CTRL.run is 0, while no burst buffer is free for a new burst, and while a smp_first waits in the skid buffer for a burst buffer. Once that burst has a buffer, smp_ready stays high to its end whatever CTRL.run is.
 
 6.2 Symbol output
 -----------------
@@ -274,7 +261,7 @@ Bits       Field
 5:0        h_B Q
 =========  ================================
 
-The output FIFO depth is the latency from a P3 read to the FIFO write plus two, and P3 reads are issued only with room for every beat in flight. A record credit is taken at the first read of each P3 segment.
+The output FIFO depth is the latency from a P3 read to the FIFO write plus two, and P3 reads are issued only with room for every beat in flight. The FIFO's push is registered beside the FIFO from the equalizer's last stage but one, so the write enables of its clock gates start at a local register and the write keeps its cycle. A record credit is taken at the first read of each P3 segment.
 
 7 Register ring
 ===============
@@ -320,7 +307,7 @@ Bit     STATUS
 7       0
 ======  ==============================================================
 
-The core copy of CTRL and SPLIT is refreshed continuously over a four-phase handshake, so a write reaches the core within 12 ring_clk cycles. Every other crossing, including status and counts, settles within the same bound. A pilot write is accepted only when the core is idle as seen in the core domain when the write arrives, and is otherwise dropped with STATUS bit 1. The pilot address and data cross in ring-side registers that have no reset and load only while no request is active, so a ring reset during a crossing either lets the write complete intact or cancels it.
+The core copy of CTRL and SPLIT is refreshed continuously over a four-phase handshake, so a write reaches the core within 12 ring_clk cycles. Every other crossing, including status and counts, settles within the same bound. A pilot write is accepted only when the core is idle as seen in the core domain when the write arrives, and is otherwise dropped with STATUS bit 1. The pilot memory keeps its contents through a core reset, so the registers that drive its pins (write enable, read enable and addresses) change only at clock edges, also under a core reset, and a write whose write enable has risen completes at its own address. The core side of the request's synchronizer takes no core reset, and the word and address are captured at every request's arrival, whether the word is then written or dropped. The pilot address and data cross in ring-side registers that have no reset and load only while no request is active, so a ring reset during a crossing either lets the write complete intact or cancels it.
 
 8 Clocks, resets and modes
 ==========================
@@ -371,7 +358,7 @@ Full scan uses eight core_clk chains on scan_in[7:0] and one ring_clk chain on s
 9 Floorplan
 ===========
 
-Utilization is the synthesized standard-cell area over the core area less the macro footprints. Every flop is counted at the area of its scan twin, because scan flops replace the plain ones before placement, so the placed netlist starts at this utilization. The core is 1.8:1 with its long side north and was sized at 45% by this measure for the netlist of the RTL freeze. Its outline (core 2,355.20 by 1,308.32 um, die 2,376.96 by 1,330.08 um) is fixed since, and the netlist with the narrow segment-loop buses of Section 4.8 stands at 45.8% inside it. The lower row needs 2,324 um of width with its 60 um channels, and a core of 1.8:1 is 2,355 um wide, so the area that a 2:1 core would put into the vertical channels goes to the middle channel, which is 370 um high instead of 322 um. The macros form two rows with their port-0 pins facing a middle channel that holds the lanes, solver, sequencer and memory interface registers. The upper row, below a north band for the port registers and output FIFOs, holds u_smp_e0, u_smp_o0 and u_smp_e1 with port 0 facing south. The lower row, on the south edge, holds u_pilot, u_dec0, u_dec1 and u_smp_o1 with port 0 facing north. A macro stands 10 um off any core edge that its port-1 pins face. The north band is 90 um high, so that the output formatter's queues route inside it rather than over the upper macros.
+Utilization is the synthesized standard-cell area over the core area less the macro footprints. Every flop is counted at the area of its scan twin, because scan flops replace the plain ones before placement, so the placed netlist starts at this utilization. The core is 1.8:1 with its long side north and was sized at 45% by this measure for the netlist of the RTL freeze. Its outline (core 2,355.20 by 1,308.32 um, die 2,376.96 by 1,330.08 um) is fixed since. The lower row needs 2,324 um of width with its 60 um channels, and a core of 1.8:1 is 2,355 um wide, so the area that a 2:1 core would put into the vertical channels goes to the middle channel, which is 370 um high instead of 322 um. The macros form two rows with their port-0 pins facing a middle channel that holds the lanes, solver, sequencer and memory interface registers. The upper row, below a north band for the port registers and output FIFOs, holds u_smp_e0, u_smp_o0 and u_smp_e1 with port 0 facing south. The lower row, on the south edge, holds u_pilot, u_dec0, u_dec1 and u_smp_o1 with port 0 facing north. A macro stands 10 um off any core edge that its port-1 pins face. The north band is 90 um high, so that the output formatter's queues route inside it rather than over the upper macros.
 
 Global placement runs at a target density of 0.65. At the placer's own uniform minimum (0.58) the lanes spread into the band and the lower channels, and their nets crossed the SRAMs between the pieces. A partial blockage holds the west 300 um of the middle channel, beside the ring and scan pins, to 45% during global placement, because the ring, its crossings and the solver's west end otherwise packed that corner to 66%. Further partial blockages hold the east half of the north band and both upper channels to 48% during global placement: the clock gates and their buffers, the port buffers, the repairs and the antenna diodes that come after placement raised the band's east half from 55% to 76% on release run r1, and the global route's overflow gathered over the macros beside the full band and channels. The placer scales a blockage's maximum density by its own target density, so the flow divides each limit by 0.65 to make it the density placed.
 
