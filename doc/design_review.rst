@@ -114,6 +114,8 @@ M4     minor     Macros turned by 90 degrees: two rows of turned  Not used: orie
 4 Routability rework
 ====================
 
+The narrow buses were built for the trials of release 1.1 and have been taken out of the RTL again, so the findings on them apply to no RTL on the main line, and Section 4.8 of the specification now describes release 1.0's one-cycle transfers. The flow keeps the clock and reset pins, trunks and jumpers of R19.
+
 Release 1.0's detailed route stops in the middle of the middle channel, where most of the crossing nets belong to the units themselves and the solver and correlator lane 1 stretch across the centre (run record 'The two clusters left after r4: the channel's centre cut'). The rework narrows the drain and weight buses, measures the units' spread at global placement and moves the clock pin. Its plan was reviewed against the requirements and the cycle schedule before the RTL was written. Findings R16 to R21 come from the review of the rework's outline, and N1 to N5 from the review of the detailed design in Section 4.8 of the specification, whose first draft they corrected.
 
 =====  ========  ===============================================  ===============================================  ===============================================
