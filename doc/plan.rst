@@ -171,7 +171,25 @@ P1R re-slices only the segments that exist, so a one-segment burst re-slices seg
 
 The correlations are exact and all rounding is in the solver and equalizer. The model compares the solver's gains against a double-precision least-squares solution of the same segment totals in P1, P2 and P3. The error is the complex magnitude of each gain's error, and the bound is 1% of the larger exact gain's magnitude plus 2^-12 for every segment that passes the floor and whose exact gains lie inside the Q2.13 range. The model's accuracy test holds every case to it.
 
-Two limits of the algorithm itself are known. The P1 estimate from pilots alone carries a relative error of about a_d / (a_p sqrt(128)), because the user's own data acts as noise, and hard decisions remove only part of it in each pass. 8PSK therefore needs the weak user well below the strong one or a high pilot fraction: at 30 dB SNR with the weak user 12 dB down the 8PSK symbol error rate after P3 is 2 to 9% at code 2 and under 0.5% at codes 6 and 7, while QPSK is free of errors at every code. Second, when the stronger user changes at segment f, P2 and P3 build the old user's reference from decisions sliced with the old user's weight, so the change reaches the output up to six segments late.
+Two limits of the algorithm itself are known. The P1 estimate from pilots alone carries a relative error of about a_d / (a_p sqrt(128)), because the user's own data acts as noise, and hard decisions remove only part of it in each pass. 8PSK therefore needs the weak user well below the strong one or a high pilot fraction.
+
+The stronger user's symbol error rates after P3 are listed below for 2,048-symbol bursts at 30 dB SNR with the weak user 12 dB down. The SNR is the stronger user's mean received power, pilot and data, over the complex noise power, and both users' peak magnitudes sum to the 8-bit range. The channels are constant, with random phases, and the pilots are random. A symbol sliced with an invalid weight counts as an error. The rates were measured on the reference model, 1,200 bursts per point, by ``python3 model/error_rates.py --seed 1 --bursts 1200 qpsk:0 qpsk:1 qpsk:2 qpsk:3 8psk:2 8psk:6 8psk:7``.
+
+==========  ====  ==================  ====================
+Modulation  Code  Bursts with errors  Symbol error rate
+==========  ====  ==================  ====================
+QPSK        0     29                  1.3e-3
+QPSK        1     3                   1.1e-4
+QPSK        2     0                   none in 1,200 bursts
+QPSK        3     0                   none in 1,200 bursts
+8PSK        2     1,143               2.6%
+8PSK        6     926                 0.56%
+8PSK        7     839                 0.30%
+==========  ====  ==================  ====================
+
+The QPSK errors at codes 0 and 1 gather in a few bursts, so these two rates vary from seed to seed. With ``--seed 2 --bursts 1200 qpsk:0 qpsk:1 8psk:6 8psk:7`` the script gives 3.3e-3 (51 bursts with errors) and 2.1e-4 (2 bursts) for QPSK, and 0.54% and 0.30% for 8PSK.
+
+Second, when the stronger user changes at segment f, P2 and P3 build the old user's reference from decisions sliced with the old user's weight, so the change reaches the output up to six segments late.
 
 4.8 Segment loop transfers
 --------------------------
