@@ -99,8 +99,9 @@ smp_ready is low in the cases below and high otherwise.
 - The core copy of the configuration has not been loaded since the last core reset (Section 6.2).
 - No burst is open and the core copy of CTRL.run is 0.
 - No burst is open and neither burst buffer is free.
+- A smp_first waits in the skid buffer for a burst buffer.
 
-While a burst is open, smp_ready stays high whatever CTRL.run is, so a burst whose smp_first has transferred is received to its end.
+While a burst that has a burst buffer is open, smp_ready stays high whatever CTRL.run is, so a burst whose smp_first has transferred is received to its end.
 
 3.2 Bursts
 ----------
@@ -262,7 +263,7 @@ The STATUS bits are listed below. A sticky bit is set by its event and cleared b
 ===  ======  ======================================================================
 Bit  Type    Set while or when
 ===  ======  ======================================================================
-0    live    the core is idle, which means that its copy of CTRL.run is 0, no transferred symbol is waiting, no burst is open or stored, and the output FIFOs and port registers are empty
+0    live    the core is idle, which means that its copy of CTRL.run is 0, no transferred symbol is waiting, no burst is open or stored, and the output FIFOs and port registers are empty. It reads 0 while the core is in reset.
 1    sticky  a pilot write was dropped because the core was not idle when it arrived
 2    sticky  a pilot write was dropped because the previous one was still crossing
 3    sticky  an overlong burst was cut (Section 3.2)
@@ -328,8 +329,10 @@ Symbol and record outputs   sym_valid and est_valid fall at once and a beat or r
                             on offer is withdrawn
 Ring port                   unaffected, messages are answered during the reset           ring_out_frame low, a message in progress is cut
 Registers IDENT to PDATA3   kept                                                         reset values
-STATUS, BURSTS, CUTS        bits 1, 3, 4 and 5 cleared, the rest kept, dropped bursts    cleared, events during the reset are not recorded
-                            not counted
+STATUS, BURSTS, CUTS        bits 1, 3, 4 and 5 cleared and the rest kept. A burst        cleared, events during the reset are not recorded
+                            dropped before the end of its P3 is not counted, and one
+                            dropped after it may be. A count event within the crossing
+                            time before the reset may or may not be recorded
 Core copy of CTRL, SPLIT    reset values, then loaded again from the ring registers      reset values
 Pilot write crossing        completes after the reset, written whole or dropped with     written whole or not at all (order free)
                             STATUS bit 1 (order free)
@@ -352,7 +355,7 @@ Pilot write while the core is not idle             dropped and STATUS bit 1 set,
 PDATA3 write while STATUS bit 6 is high            dropped and STATUS bit 2 set, with no request sent and PADDR unchanged
 PADDR or PDATA0 to PDATA2 write during a crossing  the crossing keeps the word and address it captured, and the writes prepare the next word
 Pilot write, then at once a write setting run      the pilot request reaches the core first and is written if the core was idle, so the order on the ring is kept
-Write clearing run, then at once a pilot write     dropped with STATUS bit 1 unless the core was already idle, because the core stays busy until run has crossed and the bursts have drained
+Write clearing run, then at once a pilot write     written if run has reached the core and the core is idle when the request arrives, and otherwise dropped with STATUS bit 1 (order free)
 CTRL or SPLIT write with bursts in flight          the bursts keep their code, and only later bursts see the change
 run cleared with a burst open or stored            the open burst is received to its end, and the stored bursts are processed and output
 STATUS write against a sticky event                free for an event within the crossing time on either side of byte 3 of the write, and a later event sets its bit again
