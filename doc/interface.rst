@@ -359,6 +359,6 @@ Write clearing run, then at once a pilot write     written if run has reached th
 CTRL or SPLIT write with bursts in flight          the bursts keep their code, and only later bursts see the change
 run cleared with a burst open or stored            the open burst is received to its end, and the stored bursts are processed and output
 STATUS write against a sticky event                free for an event within the crossing time on either side of byte 3 of the write, and a later event sets its bit again
-smp_first while no burst buffer is free            the symbols that transfer before smp_ready falls are held in the skid buffer, and the burst continues when a buffer frees
+smp_first while no burst buffer is free            the symbols that transfer before smp_ready falls are held in the skid buffer, and the burst continues when a buffer frees. A burst that they end or discard needs no buffer and is judged when its offending symbol transfers
 Two ring messages                                  cannot meet, because the ring passes one byte per cycle in order
 =================================================  ======================================================================
