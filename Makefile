@@ -292,13 +292,22 @@ clean-flow:
 # =============================================================================
 # Project checks
 # =============================================================================
-.PHONY: test model-test check-reset
+.PHONY: test model-test check-reset check-sample-port check-pilot-write
 
 model-test:
 	python3 model/test_model.py
 
 check-reset:
 	tests/reset_x/run.sh
+
+# SAMPLE_PORT_ARGS widens the sweeps, e.g. +first_delay=1192 +last_delay=1242
+SAMPLE_PORT_ARGS ?=
+
+check-sample-port:
+	tests/sample_port/run.sh rtl $(SAMPLE_PORT_ARGS)
+
+check-pilot-write:
+	tests/pilot_write/run.sh
 
 test:
 	signoff run signoff/cce.toml --only lock,design,bench
