@@ -60,8 +60,12 @@ module cce_sram_256x32 (
   end
 
   // Port 0 conflict check
+  // The pilot memory's controls clear at clock edges, so they are unknown
+  // until the first edge under reset and are judged only out of reset.
   always @(posedge clk) begin
-    assert (!(rd_en && wr_en)) else $error("cce_sram_256x32: read and write in one cycle");
+    if (rst_n) begin
+      assert (!(rd_en && wr_en)) else $error("cce_sram_256x32: read and write in one cycle");
+    end
   end
 
 endmodule
