@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# run.sh  Sample port skid buffer cases in Icarus
+# run.sh  Sample port and burst period cases in Icarus
 # -----------------------------------------------------------------------------
 # Usage: tests/sample_port/run.sh [RTL_DIR] [PLUSARG ...]
 # RTL_DIR defaults to rtl/; file names come from design.json "files".

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// sample_port_tb.v  Bursts that wait in the sample skid buffer
+// sample_port_tb.v  Sample skid buffer and burst period cases
 // ---------------------------------------------------------------------------
 `timescale 1ns / 1ps
 `default_nettype none
@@ -16,13 +16,14 @@ module sample_port_tb;
   localparam real    CROSSING_NS  = 600.0;
   localparam [1:0]   RING_ID      = 2'd2;
   localparam [2:0]   SPLIT_CODE   = 3'd5;
-  localparam integer SCRIPT_MAX   = 8192;
+  localparam integer SCRIPT_MAX   = 16384;
   localparam integer OUT_MAX      = 8;
   localparam integer READY_LIMIT  = 400;
   localparam integer PROBE_LIMIT  = 8000;
   localparam integer QUIET_LIMIT  = 4000;
   localparam integer CASE_LIMIT   = 40000;
   localparam integer SETTLE_RING  = 25;
+  localparam integer TRAIN_BURSTS = 8;
 
   // ring operations and registers
   localparam [1:0] OP_WRITE   = 2'b01;
@@ -42,6 +43,7 @@ module sample_port_tb;
   localparam integer KIND_SINGLE   = 3;
   localparam integer KIND_REFIRST  = 4;
   localparam integer KIND_STRAY    = 5;
+  localparam integer KIND_TRAIN    = 6;
 
   // script entry fields
   localparam integer FIELD_IDLE  = 19;
@@ -208,6 +210,8 @@ module sample_port_tb;
   integer    taken_after_b   = -1;
   integer    last_activity   = 0;
   reg        counting_after  = 1'b0;
+  integer    first_symbol_at [0:OUT_MAX-1];
+  integer    first_symbols   = 0;
 
   always @(posedge core_clk) begin
     if (source_on) begin
@@ -221,6 +225,10 @@ module sample_port_tb;
           counting_after = 1'b1;
         end
         if (position == mark_probe) probe_time = $realtime;
+        if (script[position][FIELD_FIRST]) begin
+          if (first_symbols < OUT_MAX) first_symbol_at[first_symbols] = cycle;
+          first_symbols = first_symbols + 1;
+        end
         position = position + 1;
       end else if (presented && smp_valid) begin
         counting_after = 1'b0;
@@ -279,6 +287,7 @@ module sample_port_tb;
   // last segment bits of the records.
   integer beats_of [0:OUT_MAX-1];
   integer records_of [0:OUT_MAX-1];
+  integer first_beat_at [0:OUT_MAX-1];
   integer sym_bursts    = 0;
   integer est_bursts    = 0;
   integer beat_run      = 0;
@@ -289,7 +298,10 @@ module sample_port_tb;
     if (core_rst_n && sym_valid && sym_ready) begin
       last_activity = cycle;
       if (sym_first != (beat_run == 0)) framing_slips = framing_slips + 1;
-      if (sym_first) beat_run = 0;
+      if (sym_first) begin
+        beat_run = 0;
+        if (sym_bursts < OUT_MAX) first_beat_at[sym_bursts] = cycle;
+      end
       beat_run = beat_run + 1;
       if (sym_last) begin
         if (sym_bursts < OUT_MAX) beats_of[sym_bursts] = beat_run;
@@ -314,9 +326,12 @@ module sample_port_tb;
     integer index;
     begin
       for (index = 0; index < OUT_MAX; index = index + 1) begin
-        beats_of[index]   = 0;
-        records_of[index] = 0;
+        beats_of[index]        = 0;
+        records_of[index]      = 0;
+        first_beat_at[index]   = 0;
+        first_symbol_at[index] = 0;
       end
+      first_symbols = 0;
       sym_bursts    = 0;
       est_bursts    = 0;
       beat_run      = 0;
@@ -355,8 +370,23 @@ module sample_port_tb;
     end
   endtask
 
+  // Bursts of 512 symbols or more follow the pass schedule. Shorter ones
+  // also wait for the solves of segments 0 and 1, so their periods are
+  // listed.
+  function integer scheduled_period(input integer symbols);
+    begin
+      case (symbols)
+        128:     scheduled_period = 412;
+        130:     scheduled_period = 545;
+        256:     scheduled_period = 668;
+        default: scheduled_period = symbols / 2 + 128 + symbols / 2 + symbols / 2 + 4 * 19;
+      endcase
+    end
+  endfunction
+
   // Script and expectation of each kind
   task build_case(input integer kind, input integer value);
+    integer index;
     begin
       script_length   = 0;
       expected_bursts = 0;
@@ -364,9 +394,18 @@ module sample_port_tb;
       expected_status = 8'h00;
       expected_early  = 8'h00;
       mark_probe      = -1;
-      add_burst(2048, 1'b0);
-      expect_burst(2048);
+      mark_b_last     = -1;
+      if (kind != KIND_TRAIN) begin
+        add_burst(2048, 1'b0);
+        expect_burst(2048);
+      end
       case (kind)
+        KIND_TRAIN: begin
+          for (index = 0; index < TRAIN_BURSTS; index = index + 1) begin
+            add_burst(value, index[0]);
+            expect_burst(value);
+          end
+        end
         KIND_OVERLONG, KIND_LATE: begin
           if (kind == KIND_OVERLONG) begin
             add_burst(value, 1'b1);
@@ -425,6 +464,9 @@ module sample_port_tb;
     integer   waited;
     integer   index;
     integer   ring_failures_before;
+    integer   period;
+    integer   expected_period;
+    integer   last;
     begin
       $display("CASE %0s begin", name);
       problem_count        = 0;
@@ -503,6 +545,20 @@ module sample_port_tb;
       if (cuts_after - cuts_before !== expected_cuts[7:0]) note_problem("CUTS count");
       if (ring_failures != ring_failures_before) note_problem("ring message unanswered");
 
+      // Period between the first beats of the last two bursts. The interval
+      // before it and the interval of the smp_first transfers must agree,
+      // or the train had not settled.
+      if (kind == KIND_TRAIN) begin
+        last            = TRAIN_BURSTS - 1;
+        period          = first_beat_at[last] - first_beat_at[last - 1];
+        expected_period = scheduled_period(value);
+        if (sym_bursts < TRAIN_BURSTS || first_symbols < TRAIN_BURSTS) note_problem("train incomplete");
+        else if (first_beat_at[last - 1] - first_beat_at[last - 2] != period
+                 || first_symbol_at[last] - first_symbol_at[last - 1] != period)
+          note_problem("period not steady");
+        if (period != expected_period) note_problem("burst period");
+      end
+
       $write("CASE %0s %0s: beats", name, problem_count == 0 ? "PASS" : "FAIL");
       for (index = 0; index < sym_bursts && index < OUT_MAX; index = index + 1) $write(" %0d", beats_of[index]);
       $write(", records");
@@ -513,6 +569,15 @@ module sample_port_tb;
       if (mark_probe >= 0)
         $write(", STATUS %02h %0.1f ns after the symbol (expected %02h)", early_status, early_delay, expected_early);
       if (taken_after_b >= 0) $write(", %0d taken after B before smp_ready fell", taken_after_b);
+      if (kind == KIND_TRAIN) begin
+        $write(", first beats");
+        for (index = 1; index < sym_bursts && index < OUT_MAX; index = index + 1)
+          $write(" %0d", first_beat_at[index] - first_beat_at[index - 1]);
+        $write(" apart, smp_first");
+        for (index = 1; index < first_symbols && index < OUT_MAX; index = index + 1)
+          $write(" %0d", first_symbol_at[index] - first_symbol_at[index - 1]);
+        $write(" apart, period %0d cycles (expected %0d)", period, expected_period);
+      end
       if (problem_count > 0) $write(", %0d problems, first: %0s", problem_count, problems);
       $display("");
       if (problem_count == 0) passed = passed + 1;
@@ -585,6 +650,13 @@ module sample_port_tb;
     run_case("single_symbol_burst", KIND_SINGLE, 0);
     run_case("first_after_first", KIND_REFIRST, 0);
     run_case("stray_symbol", KIND_STRAY, 0);
+
+    // Burst period of back-to-back trains
+    run_case("period_128", KIND_TRAIN, 128);
+    run_case("period_130", KIND_TRAIN, 130);
+    run_case("period_256", KIND_TRAIN, 256);
+    run_case("period_512", KIND_TRAIN, 512);
+    run_case("period_2048", KIND_TRAIN, 2048);
 
     $display("SAMPLE_PORT END %0d passed, %0d failed", passed, failed);
     $finish;
