@@ -138,7 +138,7 @@ A pass starts when all of the following hold. The rules keep the solver's single
 - For P2 and P3, the last decision write of the previous pass has completed at least one cycle earlier.
 - For P1, a full burst buffer is waiting.
 
-Within P3 a segment's first read waits for a record credit, and every read waits for room in the output FIFO. For a 2,048-symbol burst with both outputs ready the passes take 1,024 + 128 + 1,024 + 1,024 read cycles and four gaps of 19 cycles, one before each pass. A gap is the equalizer latency of 11 cycles plus 8 cycles of read, pass load and decision write. The burst period is therefore 3,276 cycles against the goal of 3,350. Bursts of 512 symbols or more follow this schedule. Shorter bursts also wait for the solves of segments 0 and 1, so a burst of 128 symbols takes 412 cycles and one of 256 symbols 668.
+Within P3 a segment's first read waits for a record credit, and every read waits for room in the output FIFO. For a 2,048-symbol burst with both outputs ready the passes take 1,024 + 128 + 1,024 + 1,024 read cycles and four gaps of 19 cycles, one before each pass. A gap is the equalizer latency of 11 cycles plus 8 cycles of read, pass load and decision write. The burst period is therefore 3,276 cycles against the goal of 3,350. Bursts of 512 symbols or more follow this schedule. Shorter bursts also wait for the solves of segments 0 and 1, so a burst of 128 symbols takes 412 cycles and one of 256 symbols 668 (measured at the ports by the sample-port testbench, make check-sample-port).
 
 4.5 Weight timing
 -----------------
