@@ -19,11 +19,13 @@ module skid_bench_tb;
 
   localparam int SETTLE_RING  = 25;
   localparam int OPEN_LIMIT   = 200;
+  localparam int OPEN_CHECK   = 16;
   localparam int CASE_LIMIT   = 8000;
   localparam int QUIET_LIMIT  = 2000;
   localparam int GAP_PERCENT  = 4;
   localparam int MAX_BURSTS   = 8;
   localparam int PILOT_WORDS  = 256;
+  localparam int PRINT_LIMIT  = 4;
 
   // register map
   localparam logic [7:0] REG_CTRL   = 8'h01;
@@ -174,6 +176,9 @@ module skid_bench_tb;
     if (problem_count == 0) begin
       first_problem = text;
     end
+    if (problem_count < PRINT_LIMIT) begin
+      $display("PROBLEM at %0.1f ns: %s", $realtime, text);
+    end
     problem_count++;
     run_problems++;
   endfunction
@@ -287,6 +292,10 @@ module skid_bench_tb;
   bit      after_mark = 1'b0;
   int      taken_after_mark = -1;
   bit      port_closed = 1'b0;
+  longint  source_edges = 0;
+  bit      burst_open = 1'b0;
+  longint  burst_first_edge = 0;
+  bit      ready_held = 1'b0;
 
   task automatic drive_random(input bit valid);
     smp_valid = valid;
@@ -305,9 +314,29 @@ module skid_bench_tb;
     slot_t slot;
     forever begin
       @(posedge core_clk);
+      source_edges++;
+
+      // A burst's smp_first may wait while the port closes, which takes up
+      // to two cycles. Once smp_ready is high after that, the burst has its
+      // buffer and the port stays open to its smp_last.
+      if (burst_open) begin
+        if (ready_held && !ready_next) begin
+          note_problem("smp_ready fell inside a burst that had its buffer");
+          ready_held = 1'b0;
+        end
+        if (ready_next && source_edges > burst_first_edge + 2) begin
+          ready_held = 1'b1;
+        end
+      end
+
       if (offered && ready_next) begin
         slot = script.pop_front();
         last_activity = cycle;
+        if (slot.first || slot.last) begin
+          burst_open = slot.first && !slot.last;
+          burst_first_edge = source_edges;
+          ready_held = 1'b0;
+        end
         if (after_mark) begin
           taken_after_mark++;
         end
@@ -535,6 +564,14 @@ module skid_bench_tb;
     register_expect(REG_STATUS, STATUS_NONE, "STATUS before the case");
     register_read(REG_BURSTS, bursts_before);
     register_read(REG_CUTS, cuts_before);
+    repeat (OPEN_CHECK) begin
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      if (!smp_ready) begin
+        note_problem("smp_ready low with run set and both burst buffers free");
+        break;
+      end
+    end
 
     // stimulus
     build_case(kind);
