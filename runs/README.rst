@@ -167,6 +167,11 @@ Buses, CP2, band 0.48 (C)     cts        -0.061    -0.485    0.051      n/a     
 Buses, CP2, band 0.48 (C)     groute     -3.082    -395.425  -0.017     4,464     n/a      569,661     flow_unit_spread.rst
 Committed flow (D)            cts        -0.077    -0.081    0.051      n/a       n/a      569,661     flow_unit_spread.rst
 Committed flow (D)            groute     -7.842    -276.850  -0.117     3,803     n/a      569,661     flow_unit_spread.rst
+Closure (r7)                  cts        0.033     0.000     0.046      n/a       n/a      557,038     flow_closure_r7.rst
+Closure (r7)                  groute     -0.920    -5.074    -0.066     166       n/a      557,038     flow_closure_r7.rst
+Closure, ten iterations (r7)  droute     -0.920    -5.074    -0.066     166       4,906    557,038     flow_closure_r7.rst
+Closure, timing ECO (r7)      sign-off   -1.046    n/a       0.038      n/a       1,351    557,038     flow_closure_r7.rst
+Closure, mirrored (r7)        sign-off   0.151     n/a       0.028      n/a       1,580    557,038     flow_closure_r7.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 Trial B's row gives its first global route before repair, where it was stopped.

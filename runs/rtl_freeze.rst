@@ -96,3 +96,31 @@ Core and die outline                        unchanged
 
 After this freeze an RTL change again needs a reason from a report, a
 review finding or a failing test.
+
+5 Third freeze
+--------------
+
+The RTL is frozen a third time at commit 5a3cd35. The narrow buses of
+the second freeze are taken out, since every global route with them
+overflowed more than with release 1.0's transfers (run record 'Unit
+spread and the middle channel's centre'), while the symbol queue's
+registered push stays. Three defects found at the ports are mended at
+their causes: a push and a pop of the skid buffer in one cycle lost a
+burst, the framing and length events of symbols held in the skid buffer
+waited for a burst buffer, and a core reset at a pilot write edge could
+move the pilot macro's controls inside its window. Commit cc55214 then
+judges the pilot memory wrapper's conflict assertion only out of reset,
+which changes no synthesized logic. The sample-port testbench, the pilot
+write check and the skid-buffer bench fail on the RTL before the mends
+and pass on this one, and the locked bench passes unchanged.
+
+==========================================  =========================================
+Figure                                      Value
+==========================================  =========================================
+Synthesized cells                           87,060 (first freeze 86,844)
+Synthesized standard-cell area              557,038 um2 (560,176)
+Utilization outside the macros              44.8% (45.0%)
+Core and die outline                        unchanged
+==========================================  =========================================
+
+The figures come from closure run r7 (runs/flow_closure_r7.rst).
