@@ -57,10 +57,16 @@ proc output_slew {inst} {
 # Sizes to step through, fastest first, and the slew that each level may
 # reach at ss. Buffers that drive registers keep 0.20 ns, which is 0.13 ns
 # at tt (tt over ss is about 0.66 on these nets), under the 150 ps limit.
+# Trunk drivers go no smaller than clkbuf_8: their nets are the tree's
+# longest, and a clkbuf_4 there turns the route's detours into late sinks
+# (closure run r7: clock_trunk_13, slowed to clkbuf_4 as early at the tree
+# stage, drove 775 um of routed wire at 0.889 ns of slew, and its sinks read
+# 3.791 to 4.100 ns on the extracted SPEF against the tree stage's latest of
+# 3.252 ns).
 proc clock_levels {trunks taps leaves stand_ins groups} {
     set buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
     return [list \
-        trunk    $trunks    $buffers 0.6 \
+        trunk    $trunks    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} 0.6 \
         tap      $taps      $buffers 0.6 \
         leaf     $leaves    $buffers 0.6 \
         stand-in $stand_ins {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1

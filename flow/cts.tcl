@@ -337,16 +337,28 @@ puts "cts: [llength $leaf_sinks] gates and stand-ins under [llength $clock_leave
 # -----------------------------------------------------------------------------
 # Each trunk driver drives its own wire to a few taps on one side, the band
 # and the lower core apart. A group whose wire would pass TRUNK_LENGTH_MAX
-# gets a driver for each tap. One clkbuf_16 takes 0.6 to 0.7 ns at ss over
-# 1.5 mm, and a repeater on the way costs more.
+# gets a driver for each tap.
 #
-# The root buffers and the band's drivers stand at the pin. The lower
-# core's drivers stand at the foot of the upper channel nearer their taps,
-# the west half's below the pin and the east half's below the east channel,
-# so that each root wire runs straight down a channel and every trunk
-# starts inside the middle channel. With the drivers at the pin, the trunks
-# to the middle channel went round u_smp_o0 and took antenna diodes on the
-# way (clock_trunk_6_net: 0.262 pF at the tree stage, 0.537 pF routed, r5).
+# The root buffers stand at the pin. The lower core's drivers stand at the
+# foot of the upper channel nearer their taps, the west half's below the
+# pin and the east half's below the east channel, so that each trunk starts
+# inside the middle channel. With the drivers at the pin, the trunks to the
+# middle channel went round u_smp_o0 and took antenna diodes on the way
+# (clock_trunk_6_net: 0.262 pF at the tree stage, 0.537 pF routed, r5).
+#
+# The side whose channel is not the pin's gets a relay, a clkbuf_16 at the
+# head of its channel in the band: the lower core's drivers of that side
+# and the drivers of the band taps beyond the channel stand at the relay
+# and hang on it, and only the band taps between the pin and the channel
+# keep drivers at the pin. No net of the tree then runs more than the
+# distance from the pin to a channel. On closure run r7 the east half hung
+# on two nets of 1,300 um from the pin: the router took both round the
+# crowded band through the middle channel (core_clk_root_east_net 2,422 um
+# routed, clock_trunk_14_net 3,371 um for 1,326 um between its pins, 0.771
+# pF at 1.155 ns of slew), which the tree stage had balanced on straight
+# wires, and the record FIFO's registers came 1.2 ns late. With the relay
+# the global route of the same placement read 2.605 to 3.486 ns at the
+# sinks against r7's 2.655 to 4.156 ns (runs/flow_closure_r8.rst).
 set pin_box [[lindex [[$block findBTerm [$core_net getName]] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMax] - 5 * $dbu}]
@@ -392,16 +404,34 @@ foreach tap $clock_taps {
 }
 set clock_trunks {}
 set roots [dict create]
+set relayed [dict create]
 dict for {side items} $sides {
-    foreach in_band {0 1} {
-        if {$in_band} {
-            set driver_x $pin_x
-            set driver_y $root_y
+    set channel_x [lindex $channel_xs [expr {$side eq "west" ? 0 : 1}]]
+    set relay_side [expr {$channel_x != $pin_x}]
+
+    # Groups of taps, each {driver_x driver_y relayed taps}
+    set groups {}
+    set band_near {}
+    set band_far {}
+    set lower {}
+    foreach item $items {
+        lassign $item in_band tap
+        set x [lindex [$tap getLocation] 0]
+        if {!$in_band} {
+            lappend lower $tap
+        } elseif {$relay_side && (($side eq "east" && $x >= $channel_x) || ($side eq "west" && $x <= $channel_x))} {
+            lappend band_far $tap
         } else {
-            set driver_x [lindex $channel_xs [expr {$side eq "west" ? 0 : 1}]]
-            set driver_y $foot_y
+            lappend band_near $tap
         }
-        set members [lmap item $items {if {[lindex $item 0] != $in_band} continue; lindex $item 1}]
+    }
+    lappend groups [list $channel_x $foot_y $relay_side $lower]
+    lappend groups [list $pin_x $root_y 0 $band_near]
+    lappend groups [list $channel_x $root_y $relay_side $band_far]
+
+    foreach group $groups {
+        lassign $group driver_x driver_y relay members
+        if {![llength $members]} continue
         foreach cluster [split_group $members $::env(TRUNK_TAPS_MAX) [expr {$::env(TRUNK_SPAN_MAX) * $dbu}]] {
             if {[trunk_length $cluster $driver_x $driver_y] > $::env(TRUNK_LENGTH_MAX) * $dbu} {
                 set parts [lmap inst $cluster {list $inst}]
@@ -412,10 +442,20 @@ dict for {side items} $sides {
                 set trunk [add_buffer $block $clock_master clock_trunk_[expr {[llength $clock_trunks] + 1}] \
                     $driver_x $driver_y [lmap inst $part {input_pin $inst $core_net}]]
                 lappend clock_trunks $trunk
-                dict lappend roots $side $trunk
+                dict lappend [expr {$relay ? "relayed" : "roots"}] $side $trunk
             }
         }
     }
+}
+
+# A relay at the head of each channel that is not the pin's
+dict for {side trunks} $relayed {
+    set channel_x [lindex $channel_xs [expr {$side eq "west" ? 0 : 1}]]
+    set relay [add_buffer $block $clock_master core_clk_relay_$side $channel_x $root_y \
+        [lmap inst $trunks {input_pin $inst $core_net}]]
+    dict lappend roots $side $relay
+    puts [format "cts: relay core_clk_relay_%s at (%.1f %.1f) drives %d trunk drivers" $side \
+        [expr {$channel_x / double($dbu)}] [expr {$root_y / double($dbu)}] [llength $trunks]]
 }
 
 # One root buffer for each side
