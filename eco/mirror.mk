@@ -24,7 +24,7 @@ endef
 # =============================================================================
 # Pins, port flops, repair and route
 # =============================================================================
-MIRROR_SETTINGS = $(EAST_PIN_RESERVE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ECO_DROUTE_END_ITER) $(ECO_DROUTE_UNFINISHED_END_ITER) \
+MIRROR_SETTINGS = $(EAST_PIN_RESERVE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ECO_DROUTE_END_ITER) $(ECO_DROUTE_UNFINISHED_END_ITER) $(MIRROR_DROUTE_UNFINISHED_END_ITER) \
                   $(ECO_ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(ROUTE_CORES)
 
 $(eval $(call eco_stamp,mirror,$(ECO_BASE) $(BASE_SPEF_SLOW) $(BASE_SPEF_FAST) eco/mirror.tcl constraints/func_eco.sdc $(SETUP_TCL),$(MIRROR_SETTINGS)))

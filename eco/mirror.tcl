@@ -471,8 +471,21 @@ check_placement -verbose
 # The ECO's own antenna rounds run only on a route that ended without
 # markers: on run x16 a round's route stopped with DRT-0352 (route guides
 # congested) once the diodes stood in the cut base route
-route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS) \
-    [eco_route_bound [file dirname $::env(IN_DB)]/reports/eco_markers.txt]
+#
+# Over an unfinished base route the mirrored stepping's route runs up to
+# MIRROR_DROUTE_UNFINISHED_END_ITER rather than the timing ECO's three
+# iterations. Its moved symbol nets cross the north band's east end, over
+# u_smp_e1, whose only entry is the band's own height west of the macro,
+# and on r7's database the global route sent some of them through the
+# macro instead (guides on met1 and met2 over it): three iterations left
+# 6,920 markers, 1,043 of them inside u_smp_e1 on 28 nets, and LVS read
+# 250 faults at the macro's edge. On the same database (trial MR2) iterations 3 to 5 took
+# the count to 4,551 and those inside the macro to 627, about 6 minutes
+# an iteration on 14 threads.
+set base_markers [read_route_markers [file dirname $::env(IN_DB)]/reports/eco_markers.txt]
+set bound [expr {$base_markers == 0 ? $::env(ECO_DROUTE_END_ITER) : $::env(MIRROR_DROUTE_UNFINISHED_END_ITER)}]
+puts "mirror: the base route left $base_markers markers, the ECO routes up to iteration $bound"
+route_with_antennas mirror $::env(ECO_ANTENNA_ROUNDS) $bound
 
 report_design_area
 write_stage

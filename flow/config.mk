@@ -212,6 +212,9 @@ export DROUTE_END_ITER       = 9
 export DROUTE_ANTENNA_ROUNDS = 2
 export ECO_DROUTE_END_ITER   = 9
 export ECO_DROUTE_UNFINISHED_END_ITER = 2
+# The mirrored-stepping ECO's route bound over an unfinished base route
+# (eco/mirror.tcl): its moved symbol nets need more than three iterations
+export MIRROR_DROUTE_UNFINISHED_END_ITER = 5
 # The mirrored-stepping ECO's antenna rounds, which like the base's run
 # only on a route that ended without markers (eco/mirror.tcl)
 export ECO_ANTENNA_ROUNDS    = 2
