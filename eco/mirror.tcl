@@ -473,15 +473,15 @@ check_placement -verbose
 # congested) once the diodes stood in the cut base route
 #
 # Over an unfinished base route the mirrored stepping's route runs up to
-# MIRROR_DROUTE_UNFINISHED_END_ITER rather than the timing ECO's three
-# iterations. Its moved symbol nets cross the north band's east end, over
+# MIRROR_DROUTE_UNFINISHED_END_ITER (flow/config.mk). Its moved symbol nets cross the north band's east end, over
 # u_smp_e1, whose only entry is the band's own height west of the macro,
 # and on r7's database the global route sent some of them through the
 # macro instead (guides on met1 and met2 over it): three iterations left
 # 6,920 markers, 1,043 of them inside u_smp_e1 on 28 nets, and LVS read
 # 250 faults at the macro's edge. On the same database (trial MR2) iterations 3 to 5 took
 # the count to 4,551 and those inside the macro to 627, about 6 minutes
-# an iteration on 14 threads.
+# an iteration on 14 threads, but on closure run r8 six iterations left
+# 796 faults at the macro's edge in LVS, so the bound stays at three.
 set base_markers [read_route_markers [file dirname $::env(IN_DB)]/reports/eco_markers.txt]
 set bound [expr {$base_markers == 0 ? $::env(ECO_DROUTE_END_ITER) : $::env(MIRROR_DROUTE_UNFINISHED_END_ITER)}]
 puts "mirror: the base route left $base_markers markers, the ECO routes up to iteration $bound"

@@ -213,8 +213,10 @@ export DROUTE_ANTENNA_ROUNDS = 2
 export ECO_DROUTE_END_ITER   = 9
 export ECO_DROUTE_UNFINISHED_END_ITER = 2
 # The mirrored-stepping ECO's route bound over an unfinished base route
-# (eco/mirror.tcl): its moved symbol nets need more than three iterations
-export MIRROR_DROUTE_UNFINISHED_END_ITER = 5
+# (eco/mirror.tcl). Three iterations, as the timing ECO's: on closure run
+# r8 six iterations (5) took its router markers from r7's 6,920 to 4,291
+# but its SRAM edge faults in LVS from 250 to 796 (runs/flow_closure_r8.rst)
+export MIRROR_DROUTE_UNFINISHED_END_ITER = 2
 # The mirrored-stepping ECO's antenna rounds, which like the base's run
 # only on a route that ended without markers (eco/mirror.tcl)
 export ECO_ANTENNA_ROUNDS    = 2

@@ -172,6 +172,13 @@ Closure (r7)                  groute     -0.920    -5.074    -0.066     166     
 Closure, ten iterations (r7)  droute     -0.920    -5.074    -0.066     166       4,906    557,038     flow_closure_r7.rst
 Closure, timing ECO (r7)      sign-off   -1.046    n/a       0.038      n/a       1,351    557,038     flow_closure_r7.rst
 Closure, mirrored (r7)        sign-off   0.151     n/a       0.028      n/a       1,580    557,038     flow_closure_r7.rst
+Relay, trial CR1              groute     -0.765    -6.357    0.030      119       n/a      557,038     flow_closure_r8.rst
+Relay, groute balance (CR2)   groute     -1.027    -5.795    -0.056     95        n/a      557,038     flow_closure_r8.rst
+Closure (r8)                  cts        0.031     0.000     0.048      n/a       n/a      557,038     flow_closure_r8.rst
+Closure (r8)                  groute     -0.765    -6.357    0.030      119       n/a      557,038     flow_closure_r8.rst
+Closure, ten iterations (r8)  droute     -0.765    -6.357    0.030      119       5,352    557,038     flow_closure_r8.rst
+Closure, timing ECO (r8)      sign-off   -2.518    n/a       0.050      n/a       1,350    557,038     flow_closure_r8.rst
+Closure, mirrored (r8)        sign-off   -0.224    n/a       0.049      n/a       1,166    557,038     flow_closure_r8.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 Trial B's row gives its first global route before repair, where it was stopped.
@@ -183,9 +190,9 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of closure run r5 (its final GDS,
+cce_routed.png shows the routed metal of closure run r8 (its final GDS,
 drawn by ``make layout-image``'s script), whose detailed route stopped
-after ten iterations at 4,649 router markers, with met1 in blue, met2 in
+after ten iterations at 5,352 router markers, with met1 in blue, met2 in
 pink, met3 in green and met4 in amber. The macros are covered, so the
 router keeps its wires off them but for the faults of the unfinished
 route, and the upper channels carry the dense vertical traffic between
