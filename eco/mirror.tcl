@@ -442,6 +442,197 @@ puts "mirror: [dict size $changed] cells new or changed, $removed removed, [dict
 global_connect
 global_route -end_incremental -allow_congestion
 
+# =============================================================================
+# Guides over the macros
+# =============================================================================
+# The global route reads the band over u_smp_e1 as full, since it counts
+# the base's guides there, and sends some of the rerouted nets over the
+# macro instead, where the obstructions leave no track on met1 to met4; the
+# detailed route then lays wires on the macro's own metal (closure run r8:
+# 11 nets with guides over u_smp_e1, 796 faults at its edge in LVS). Each
+# rerouted net whose guides cross a macro is given guides along the band
+# instead: met1 in the gcell of each pin, met2 from there to a row of the
+# band, and met1 and met3 along that row between its pins. The rows are
+# dealt out in turn over the band's height; a net with no pin in the band
+# runs along the row of its highest pin instead. A pin below the band leaves
+# by the nearest column whose way to that row crosses no macro. A guide crosses a macro where it
+# reaches more than half a gcell inside it (a gcell at the macro's edge is
+# shared with the band). A net keeps its own guides if any new guide would
+# cross a macro.
+proc gcell_index {lines coord} {
+    set i [lsearch -bisect -integer $lines $coord]
+    return [expr {max(0, min($i, [llength $lines] - 2))}]
+}
+
+proc macro_boxes {block margin} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bb [$inst getBBox]
+            lappend boxes [list [expr {[$bb xMin] + $margin}] [expr {[$bb yMin] + $margin}] \
+                               [expr {[$bb xMax] - $margin}] [expr {[$bb yMax] - $margin}]]
+        }
+    }
+    return $boxes
+}
+
+# Box of the gcells from (gx0, gy0) to (gx1, gy1), in database units
+proc gcell_box {xs ys gx0 gy0 gx1 gy1} {
+    return [list [lindex $xs $gx0] [lindex $ys $gy0] [lindex $xs [expr {$gx1 + 1}]] [lindex $ys [expr {$gy1 + 1}]]]
+}
+
+proc over_macro {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc redraw_band_guides {block nets band_y0 band_y1} {
+    set tech   [[ord::get_db] getTech]
+    set grid   [$block getGCellGrid]
+    set xs     [$grid getGridX]
+    set ys     [$grid getGridY]
+    set die    [$block getDieArea]
+    lappend xs [$die xMax]
+    lappend ys [$die yMax]
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set boxes [macro_boxes $block [expr {([lindex $xs 1] - [lindex $xs 0]) / 2}]]
+    set rows {}
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        if {[lindex $ys $j] >= $band_y0 && [lindex $ys [expr {$j + 1}]] <= $band_y1} {
+            lappend rows $j
+        }
+    }
+    if {![llength $rows]} {
+        error "mirror: no gcell row inside the band"
+    }
+    set layers [dict create]
+    foreach name {met1 met2 met3} {
+        dict set layers $name [$tech findLayer $name]
+    }
+    set redrawn 0
+    set kept 0
+    foreach net $nets {
+        set crosses 0
+        set on_macro 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set on_macro 1
+            }
+        }
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {met1 met2 met3 met4}} continue
+            set b [$guide getBox]
+            if {[over_macro $boxes [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+                set crosses 1
+                break
+            }
+        }
+        if {!$crosses || $on_macro} continue
+        # Gcells of the pins
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set b [$iterm getBBox]
+            lappend cells [list [gcell_index $xs [expr {([$b xMin] + [$b xMax]) / 2}]] \
+                                [gcell_index $ys [expr {([$b yMin] + [$b yMax]) / 2}]]]
+        }
+        foreach bterm [$net getBTerms] {
+            set b [$bterm getBBox]
+            lappend cells [list [gcell_index $xs [expr {([$b xMin] + [$b xMax]) / 2}]] \
+                                [gcell_index $ys [expr {([$b yMin] + [$b yMax]) / 2}]]]
+        }
+        set row [lindex $rows [expr {($redrawn + $kept) % [llength $rows]}]]
+        # A net with no pin in the band runs along the row of its highest pin
+        set top [tcl::mathfunc::max {*}[lmap c $cells {lindex $c 1}]]
+        if {$top < [lindex $rows 0]} {
+            set row $top
+        }
+        # {layer via_layer gx0 gy0 gx1 gy1}, gcell indices, both ends inside.
+        # A pin below the band leaves by the nearest column whose way up to
+        # the band's row, and whose way along the pin's row to it, cross no
+        # macro (a vertical channel between the macros).
+        set new {}
+        set columns {}
+        set clean 1
+        foreach c $cells {
+            lassign $c gx gy
+            lappend new [list met1 met1 $gx $gy $gx $gy] [list met1 met2 $gx $gy $gx $gy]
+            set found ""
+            for {set d 0} {$d < [llength $xs] && $found eq ""} {incr d} {
+                foreach gc [list [expr {$gx - $d}] [expr {$gx + $d}]] {
+                    if {$gc < 0 || $gc > [llength $xs] - 2} continue
+                    set up   [gcell_box $xs $ys $gc [expr {min($gy, $row)}] $gc [expr {max($gy, $row)}]]
+                    set side [gcell_box $xs $ys [expr {min($gx, $gc)}] $gy [expr {max($gx, $gc)}] $gy]
+                    if {![over_macro $boxes {*}$up] && ![over_macro $boxes {*}$side]} {
+                        set found $gc
+                        break
+                    }
+                }
+            }
+            if {$found eq ""} {
+                set clean 0
+                break
+            }
+            set gc $found
+            lappend columns $gc
+            if {$gc != $gx} {
+                lappend new [list met1 met1 [expr {min($gx, $gc)}] $gy [expr {max($gx, $gc)}] $gy] \
+                            [list met3 met3 [expr {min($gx, $gc)}] $gy [expr {max($gx, $gc)}] $gy] \
+                            [list met2 met3 $gx $gy $gx $gy] [list met1 met2 $gc $gy $gc $gy] \
+                            [list met2 met3 $gc $gy $gc $gy]
+            }
+            lappend new [list met2 met2 $gc [expr {min($gy, $row)}] $gc [expr {max($gy, $row)}]] \
+                        [list met2 met3 $gc $row $gc $row] [list met1 met2 $gc $row $gc $row]
+        }
+        if {$clean} {
+            set gx0 [tcl::mathfunc::min {*}$columns]
+            set gx1 [tcl::mathfunc::max {*}$columns]
+            lappend new [list met3 met3 $gx0 $row $gx1 $row] [list met1 met1 $gx0 $row $gx1 $row]
+        }
+        set rects {}
+        foreach item $new {
+            if {!$clean} break
+            lassign $item layer via gx0_ gy0_ gx1_ gy1_
+            set x0 [lindex $xs $gx0_]
+            set y0 [lindex $ys $gy0_]
+            set x1 [lindex $xs [expr {$gx1_ + 1}]]
+            set y1 [lindex $ys [expr {$gy1_ + 1}]]
+            if {[over_macro $boxes $x0 $y0 $x1 $y1]} {
+                set clean 0
+                break
+            }
+            lappend rects [list $layer $via $x0 $y0 $x1 $y1]
+        }
+        if {!$clean} {
+            incr kept
+            puts "mirror: [$net getName] keeps its guides over a macro, a band guide would cross one too"
+            continue
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach rect [lsort -unique $rects] {
+            lassign $rect layer via x0 y0 x1 y1
+            odb::dbGuide_create $net [dict get $layers $layer] [dict get $layers $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        incr redrawn
+    }
+    puts "mirror: $redrawn rerouted nets given guides along the band in place of guides over a macro, $kept kept"
+}
+set core [$block getCoreArea]
+set band_y0 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
+    }
+}
+redraw_band_guides $block [dict values $nets] $band_y0 [$core yMax]
+
 # Slack once the new and resized cells stand at their legal sites, on the
 # new global routes of the changed nets
 set rerouted [dict create]
@@ -473,15 +664,10 @@ check_placement -verbose
 # congested) once the diodes stood in the cut base route
 #
 # Over an unfinished base route the mirrored stepping's route runs up to
-# MIRROR_DROUTE_UNFINISHED_END_ITER (flow/config.mk). Its moved symbol nets cross the north band's east end, over
-# u_smp_e1, whose only entry is the band's own height west of the macro,
-# and on r7's database the global route sent some of them through the
-# macro instead (guides on met1 and met2 over it): three iterations left
-# 6,920 markers, 1,043 of them inside u_smp_e1 on 28 nets, and LVS read
-# 250 faults at the macro's edge. On the same database (trial MR2) iterations 3 to 5 took
-# the count to 4,551 and those inside the macro to 627, about 6 minutes
-# an iteration on 14 threads, but on closure run r8 six iterations left
-# 796 faults at the macro's edge in LVS, so the bound stays at three.
+# MIRROR_DROUTE_UNFINISHED_END_ITER (flow/config.mk), three iterations. With
+# the guides redrawn along the band above, three iterations on closure run
+# r8's base left no marker inside a macro (r8, whose guides crossed
+# u_smp_e1, left 236 there after six) and LVS read no SRAM edge fault.
 set base_markers [read_route_markers [file dirname $::env(IN_DB)]/reports/eco_markers.txt]
 set bound [expr {$base_markers == 0 ? $::env(ECO_DROUTE_END_ITER) : $::env(MIRROR_DROUTE_UNFINISHED_END_ITER)}]
 puts "mirror: the base route left $base_markers markers, the ECO routes up to iteration $bound"

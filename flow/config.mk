@@ -173,6 +173,16 @@ export HOLD_SLACK_MARGIN  = 0.05
 # slack that its endpoint must keep (the cell takes about 0.8 ns at ss)
 export HOLD_DELAY_CELL      = sky130_fd_sc_hd__dlygate4sd3_1
 export HOLD_DELAY_SETUP_MIN = 2.0
+# The eco stage sizes the core_clk tree again on the routed wires
+# (flow/clock_routed.tcl): at most this many swaps, each for a gain of at
+# least this many ns of its cost. On closure run r8's route it stepped
+# clock_trunk_6 and clock_trunk_5 to clkbuf_16 and took the sinks at ss from
+# 2.787-3.836 to 2.801-3.641 ns, port registers within 0.274 ns of their mean
+export CLOCK_ROUTED_ROUNDS = 20
+export CLOCK_ROUTED_GAIN   = 0.005
+# Nets of failing setup paths at ss with a load pin over this slew (ns, the
+# cells' limit at ss) get a new route in the eco stage
+export REROUTE_SLEW_MIN    = 1.5
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -202,20 +212,29 @@ export ANTENNA_MARGIN     = 30
 # markers read. Antenna rounds run only on a route that ended without
 # markers (route_with_antennas in flow/setup.tcl). The timing ECO's route
 # and the mirrored stepping's start from the base's wires and run up to
-# ECO_DROUTE_END_ITER. On r2 three iterations (up to iteration 2) left the
-# timing ECO's route at 13,403 markers, more than the base's 5,934, since
-# the router's first iterations start over on every marker of the design;
-# they now have the base's bound when the route that they start from
-# ended clean, and stop early once theirs is; on an unfinished route they
-# keep three iterations (eco_route_bound in flow/setup.tcl).
+# ECO_DROUTE_END_ITER when the route that they start from ended clean, and
+# stop early once theirs is. Over an unfinished base route the timing ECO's
+# route goes on with the base's markers up to ECO_DROUTE_UNFINISHED_END_ITER,
+# as the closure plan's continued route. On closure run r9 (r8's route)
+# its iterations 0 to 2 took about a minute each and left 5,885, 5,426 and
+# 5,405 markers, and iterations 3 to 9 took it to 4,982, 4,417, 4,084,
+# 3,786, 3,635, 3,533 and 3,147 (7 to 8 minutes each on 14 threads, 20 and
+# 26 for the last two, beside a trial of the mirrored stepping's route).
+# On r2 such a route had left
+# 13,403 markers, more than the base's 5,934 (eco_route_bound in
+# flow/setup.tcl).
 export DROUTE_END_ITER       = 9
 export DROUTE_ANTENNA_ROUNDS = 2
 export ECO_DROUTE_END_ITER   = 9
-export ECO_DROUTE_UNFINISHED_END_ITER = 2
+export ECO_DROUTE_UNFINISHED_END_ITER = 9
 # The mirrored-stepping ECO's route bound over an unfinished base route
-# (eco/mirror.tcl). Three iterations, as the timing ECO's: on closure run
-# r8 six iterations (5) took its router markers from r7's 6,920 to 4,291
-# but its SRAM edge faults in LVS from 250 to 796 (runs/flow_closure_r8.rst)
+# (eco/mirror.tcl): three iterations. On closure run r8 six iterations took
+# its router markers from r7's 6,920 to 4,291 but its SRAM edge faults in
+# LVS from 250 to 796, on nets whose global route crossed u_smp_e1. Those
+# nets now get guides along the band (eco/mirror.tcl); with them, three
+# iterations on r8's base left no marker inside a macro and LVS read no
+# SRAM edge fault (runs/flow_closure_r9.rst). More iterations with the new
+# guides were not tried.
 export MIRROR_DROUTE_UNFINISHED_END_ITER = 2
 # The mirrored-stepping ECO's antenna rounds, which like the base's run
 # only on a route that ended without markers (eco/mirror.tcl)

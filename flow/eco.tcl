@@ -3,9 +3,12 @@
 # -----------------------------------------------------------------------------
 # Slew, capacitance, setup and hold are repaired on the parasitics that
 # flow/extract.tcl wrote from the routed wires, hold alone when the base
-# route ended with markers. Only new and changed cells move; the nets that
-# touch them lose their wires and are routed again, and every other wire
-# stays as it was.
+# route ended with markers. Before the repair the core_clk tree is sized
+# again on those wires (flow/clock_routed.tcl), and the nets of failing
+# setup paths that the route stretched past the slew limit are picked for
+# a new route. Only new and changed cells move; the nets that touch them
+# and the picked nets lose their wires and are routed again, and every
+# other wire stays as it was.
 
 source flow/setup.tcl
 set_thread_count $::env(ROUTE_CORES)
@@ -38,6 +41,37 @@ proc report_slack {when} {
 }
 report_slack "extracted"
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Nets on the failing setup paths at ss whose routed wire leaves a load pin
+# over REROUTE_SLEW_MIN ns of slew: the unfinished route took such nets the
+# long way round its markers (closure run r8: u_solver/net4493, a buf_12 net
+# of 13 loads over 1,288 um, routed over 4,367 um to 4.2 ns of slew, gave
+# the worst setup path). They lose their wires and are routed again with
+# the changed cells' nets.
+proc slow_path_nets {corner slew_min} {
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} continue
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $slew_min} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {![dict exists $nets [$net getName]]} {
+                puts [format "eco: %s reaches %s at %.3f ns of slew on a failing setup path" \
+                    [$net getName] [get_full_name $pin] $slew]
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+set slow_nets [slow_path_nets slow $::env(REROUTE_SLEW_MIN)]
+puts "eco: [dict size $slow_nets] nets on failing setup paths over $::env(REROUTE_SLEW_MIN) ns of slew"
 
 # =============================================================================
 # Repair
@@ -82,6 +116,18 @@ global_route -start_incremental
 # Nothing is free to move yet. The call readies the legalizer, which
 # insert_buffer needs for a single load pin.
 legalize_changed $block $before
+
+# The core_clk tree sized again on the routed wires (flow/clock_routed.tcl),
+# ahead of the hold repair, which then sees the new clock arrivals
+source flow/clock_balance.tcl
+source flow/clock_routed.tcl
+set ::half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+set clock_sinks {}
+foreach inst [dict get [clock_tree_cells $block] trunk] {
+    lappend clock_sinks {*}[tree_sinks $inst]
+}
+set clock_swaps [size_routed_clock_tree $clock_sinks $::env(CLOCK_ROUTED_ROUNDS) $::env(CLOCK_ROUTED_GAIN)]
+puts "eco: [llength $clock_swaps] clock buffers sized again on the routed wires"
 if {$base_markers == 0} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -156,13 +202,14 @@ foreach inst $changed {
         }
     }
 }
+set nets [dict merge $nets $slow_nets]
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [llength $changed] cells new or changed, $removed removed, [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells new or changed, $removed removed, [dict size $nets] nets to route again (with the [dict size $slow_nets] for their slew)"
 global_connect
 global_route -end_incremental -allow_congestion
 
