@@ -449,20 +449,16 @@ global_route -end_incremental -allow_congestion
 # the base's guides there, and sends some of the rerouted nets over the
 # macro instead, where the obstructions leave no track on met1 to met4; the
 # detailed route then lays wires on the macro's own metal (closure run r8:
-# 11 nets with guides over u_smp_e1, 796 faults at its edge in LVS). Others
-# it sends the long way round, through the die's margin (closure run r9:
-# net10874, between two repair buffers 950 um apart, over guides from the
-# die's corner to its east edge, 0.933 pF and 6.7 ns on the way to
-# sym_data[37]). Each rerouted net whose guides cross a macro, or reach
-# more than 50 um beyond its pins' bounding box, is given new guides: met1
-# in the gcell of each pin, met2 from there to one row, and met1 and met3
-# along that row between its pins. A net with a pin in the band over the
-# macros runs along a row of the band, the rows dealt out in turn over the
-# band's height; any other net runs along the row of its highest pin. A
-# pin below that row leaves by the nearest column whose way to the row
-# crosses no macro. A guide crosses a macro where it reaches more than half
-# a gcell inside it (a gcell at the macro's edge is shared with the band).
-# A net keeps its own guides if any new guide would cross a macro.
+# 11 nets with guides over u_smp_e1, 796 faults at its edge in LVS). Each
+# rerouted net whose guides cross a macro is given guides along the band
+# instead: met1 in the gcell of each pin, met2 from there to a row of the
+# band, and met1 and met3 along that row between its pins. The rows are
+# dealt out in turn over the band's height; a net with no pin in the band
+# runs along the row of its highest pin instead. A pin below the band leaves
+# by the nearest column whose way to that row crosses no macro. A guide crosses a macro where it
+# reaches more than half a gcell inside it (a gcell at the macro's edge is
+# shared with the band). A net keeps its own guides if any new guide would
+# cross a macro.
 proc gcell_index {lines coord} {
     set i [lsearch -bisect -integer $lines $coord]
     return [expr {max(0, min($i, [llength $lines] - 2))}]
@@ -495,7 +491,7 @@ proc over_macro {boxes x0 y0 x1 y1} {
     return 0
 }
 
-proc redraw_band_guides {block nets band_y0 band_y1 detour_um} {
+proc redraw_band_guides {block nets band_y0 band_y1} {
     set tech   [[ord::get_db] getTech]
     set grid   [$block getGCellGrid]
     set xs     [$grid getGridX]
@@ -521,8 +517,6 @@ proc redraw_band_guides {block nets band_y0 band_y1 detour_um} {
     }
     set redrawn 0
     set kept 0
-    set detoured 0
-    set detour [expr {round($detour_um * [$block getDbUnitsPerMicron])}]
     foreach net $nets {
         set crosses 0
         set on_macro 0
@@ -531,28 +525,11 @@ proc redraw_band_guides {block nets band_y0 band_y1 detour_um} {
                 set on_macro 1
             }
         }
-        # The pins' bounding box, widened by the detour allowance
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [$iterm getBBox]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getBBox]
-        }
-        set px0 [expr {[tcl::mathfunc::min {*}[lmap b $pins {$b xMin}]] - $detour}]
-        set py0 [expr {[tcl::mathfunc::min {*}[lmap b $pins {$b yMin}]] - $detour}]
-        set px1 [expr {[tcl::mathfunc::max {*}[lmap b $pins {$b xMax}]] + $detour}]
-        set py1 [expr {[tcl::mathfunc::max {*}[lmap b $pins {$b yMax}]] + $detour}]
         foreach guide [$net getGuides] {
             if {[[$guide getLayer] getName] ni {met1 met2 met3 met4}} continue
             set b [$guide getBox]
             if {[over_macro $boxes [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
                 set crosses 1
-                break
-            }
-            if {[$b xMin] < $px0 || [$b yMin] < $py0 || [$b xMax] > $px1 || [$b yMax] > $py1} {
-                set crosses 1
-                incr detoured
                 break
             }
         }
@@ -572,7 +549,7 @@ proc redraw_band_guides {block nets band_y0 band_y1 detour_um} {
         set row [lindex $rows [expr {($redrawn + $kept) % [llength $rows]}]]
         # A net with no pin in the band runs along the row of its highest pin
         set top [tcl::mathfunc::max {*}[lmap c $cells {lindex $c 1}]]
-        if {$top < [lindex $rows 0] - 1} {
+        if {$top < [lindex $rows 0]} {
             set row $top
         }
         # {layer via_layer gx0 gy0 gx1 gy1}, gcell indices, both ends inside.
@@ -645,7 +622,7 @@ proc redraw_band_guides {block nets band_y0 band_y1 detour_um} {
         }
         incr redrawn
     }
-    puts "mirror: $redrawn rerouted nets given new guides ($detoured of them for a detour), $kept kept"
+    puts "mirror: $redrawn rerouted nets given guides along the band in place of guides over a macro, $kept kept"
 }
 set core [$block getCoreArea]
 set band_y0 0
@@ -654,7 +631,7 @@ foreach inst [$block getInsts] {
         set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
     }
 }
-redraw_band_guides $block [dict values $nets] $band_y0 [$core yMax] 50
+redraw_band_guides $block [dict values $nets] $band_y0 [$core yMax]
 
 # Slack once the new and resized cells stand at their legal sites, on the
 # new global routes of the changed nets
