@@ -179,9 +179,15 @@ Closure (r8)                  groute     -0.765    -6.357    0.030      119     
 Closure, ten iterations (r8)  droute     -0.765    -6.357    0.030      119       5,352    557,038     flow_closure_r8.rst
 Closure, timing ECO (r8)      sign-off   -2.518    n/a       0.050      n/a       1,350    557,038     flow_closure_r8.rst
 Closure, mirrored (r8)        sign-off   -0.224    n/a       0.049      n/a       1,166    557,038     flow_closure_r8.rst
+Closure, eco route (r9)       eco        -2.514    -186.021  0.094      n/a       3,147    557,038     flow_closure_r9.rst
+Closure, timing ECO (r9)      sign-off   -2.310    n/a       0.051      n/a       827      557,038     flow_closure_r9.rst
+Closure, mirrored (r9)        sign-off   -6.650    n/a       0.051      n/a       989      557,038     flow_closure_r9.rst
+Mirror trial MR7 (r9m)        sign-off   -1.479    n/a       0.051      n/a       1,498    557,038     flow_closure_r9.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 Trial B's row gives its first global route before repair, where it was stopped.
+
+The eco route row of r9 gives the timing ECO stage's timing on the extracted route before its changes and the router's markers after its continued route (trial T2, whose database r9 keeps); r9m is r9's mirrored stepping run again at commit 340d347 (trial MR7), since reverted.
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
 with arithmetic in place of the units. It served the flow before the RTL
@@ -190,9 +196,10 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of closure run r8 (its final GDS,
+cce_routed.png shows the routed metal of closure run r9 (its final GDS,
 drawn by ``make layout-image``'s script), whose detailed route stopped
-after ten iterations at 5,352 router markers, with met1 in blue, met2 in
+after ten iterations at 5,352 router markers and, continued by the timing
+ECO stage, ten more at 3,147, with met1 in blue, met2 in
 pink, met3 in green and met4 in amber. The macros are covered, so the
 router keeps its wires off them but for the faults of the unfinished
 route, and the upper channels carry the dense vertical traffic between
