@@ -103,8 +103,10 @@ proc net_driver {net} {
 }
 
 # Each output is followed back through its buffers to its flop. A buffer that
-# also feeds other logic stays where it is. The input buffer of sym_ready
-# moves too.
+# also feeds other logic stays where it is, and so does every buffer ahead of
+# it, whose net carries that logic's signal too: moved under the pin, such a
+# buffer would send the signal east and back to the loads that it shares.
+# The input buffer of sym_ready moves too.
 set moves {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -118,6 +120,7 @@ foreach bterm [$block getBTerms] {
         }
         continue
     }
+    set shared 0
     while {1} {
         set inst [net_driver $net]
         if {$inst eq "NULL"} {
@@ -130,7 +133,10 @@ foreach bterm [$block getBTerms] {
         if {![is_repeater $inst]} {
             error "mirror: $name is driven through [$inst getName], neither a buffer nor a flop"
         }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            set shared 1
+        }
+        if {!$shared} {
             lappend moves [list $inst $name]
         }
         set net [input_net $inst]
