@@ -102,11 +102,12 @@ proc net_driver {net} {
     return NULL
 }
 
-# Each output is followed back through its buffers to its flop. A buffer that
-# also feeds other logic stays where it is, and so does every buffer ahead of
-# it, whose net carries that logic's signal too: moved under the pin, such a
-# buffer would send the signal east and back to the loads that it shares.
-# The input buffer of sym_ready moves too.
+# Each output is followed back through its buffers to its flop. A buffer
+# whose net has pins besides the chain's own, other logic or the base's
+# antenna diodes, stays where it is, since those pins stay too, and so does
+# every buffer ahead of it: moved under the pin, such a buffer would send the
+# signal east and back to the buffer that stays. The input buffer of
+# sym_ready moves too.
 set moves {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
