@@ -183,11 +183,13 @@ Closure, eco route (r9)       eco        -2.514    -186.021  0.094      n/a     
 Closure, timing ECO (r9)      sign-off   -2.310    n/a       0.051      n/a       827      557,038     flow_closure_r9.rst
 Closure, mirrored (r9)        sign-off   -6.650    n/a       0.051      n/a       989      557,038     flow_closure_r9.rst
 Mirror trial MR7 (r9m)        sign-off   -1.479    n/a       0.051      n/a       1,498    557,038     flow_closure_r9.rst
+Closure, timing ECO (r10)     sign-off   -2.310    n/a       0.051      n/a       827      557,038     flow_closure_r10.rst
+Closure, mirrored (r10)       sign-off   0.983     n/a       0.051      n/a       996      557,038     flow_closure_r10.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 Trial B's row gives its first global route before repair, where it was stopped.
 
-The eco route row of r9 gives the timing ECO stage's timing on the extracted route before its changes and the router's markers after its continued route (trial T2, whose database r9 keeps); r9m is r9's mirrored stepping run again at commit 340d347 (trial MR7), since reverted.
+The eco route row of r9 gives the timing ECO stage's timing on the extracted route before its changes and the router's markers after its continued route (trial T2, whose database r9 keeps); r9m is r9's mirrored stepping run again at commit 340d347 (trial MR7), since reverted. r10 rebuilt r9's base from an empty folder with the same figures and laid out the mirrored stepping with its mended trace (commit e6e38fd).
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
 with arithmetic in place of the units. It served the flow before the RTL

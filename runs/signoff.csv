@@ -14,16 +14,16 @@ cce,synth_cells,87060
 cce,timed_endpoints,39273
 cce,wire_length_um,3.66468e+06
 cce_eco,bench_burst_cycles,3276
-cce_eco,cell_area_um2,724113
+cce_eco,cell_area_um2,723643
 cce_eco,core_area_um2,3.08075e+06
 cce_eco,die_area_um2,3.16155e+06
 cce_eco,excepted_endpoints,1244
 cce_eco,exceptions,16
-cce_eco,hold_slack_ns,0.050911
+cce_eco,hold_slack_ns,0.050826
 cce_eco,max_delays_ns,12.5
 cce_eco,period_ns,12.5
-cce_eco,power_mw,128.445
-cce_eco,setup_slack_ns,-6.64974
+cce_eco,power_mw,128.385
+cce_eco,setup_slack_ns,-2.30999
 cce_eco,synth_cells,87060
 cce_eco,timed_endpoints,39273
-cce_eco,wire_length_um,3.76301e+06
+cce_eco,wire_length_um,3.73931e+06
