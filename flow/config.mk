@@ -183,6 +183,20 @@ export CLOCK_ROUTED_GAIN   = 0.005
 # Nets of failing setup paths at ss with a load pin over this slew (ns, the
 # cells' limit at ss) get a new route in the eco stage
 export REROUTE_SLEW_MIN    = 1.5
+# Of those nets, each whose global route reaches more than SPLIT_DETOUR_MIN
+# um beyond its pins gets a SPLIT_BUFFER_CELL at every group of its loads
+# that lies over SPLIT_SPAN um from its driver, so that the global route
+# takes it again (flow/eco.tcl)
+export SPLIT_DETOUR_MIN    = 100
+export SPLIT_SPAN          = 100
+export SPLIT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
+# The eco stage puts a diode beside each gate pin that the base's route
+# leaves over an antenna ratio, on nets with no pin over
+# ANTENNA_DIODE_RATIO_MAX (one diode_2 lifts the limit to about 2,770 on
+# met3), from the shortest net on its guides up to ANTENNA_DIODE_WIRE_MAX um
+# in all, since each such net is routed again (flow/eco.tcl)
+export ANTENNA_DIODE_RATIO_MAX = 2500
+export ANTENNA_DIODE_WIRE_MAX  = 12000
 
 # -----------------------------------------------------------------------------
 # Global route
