@@ -193,9 +193,12 @@ export SPLIT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
 # The eco stage puts a diode beside each gate pin that the base's route
 # leaves over an antenna ratio, on nets with no pin over
 # ANTENNA_DIODE_RATIO_MAX (one diode_2 lifts the limit to about 2,770 on
-# met3), from the shortest net on its guides up to ANTENNA_DIODE_WIRE_MAX um
-# in all, since each such net is routed again (flow/eco.tcl)
+# met3) and no guide in the box ANTENNA_DIODE_AVOID (x0 y0 x1 y1 um, the
+# middle channel's centre, where the base route's markers gather), from the
+# shortest net on its guides up to ANTENNA_DIODE_WIRE_MAX um in all, since
+# each such net is routed again (flow/eco.tcl)
 export ANTENNA_DIODE_RATIO_MAX = 2500
+export ANTENNA_DIODE_AVOID     = 600 400 1600 800
 export ANTENNA_DIODE_WIRE_MAX  = 12000
 
 # -----------------------------------------------------------------------------

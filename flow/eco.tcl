@@ -210,14 +210,15 @@ proc guide_length {block net} {
 # ratio, from check_antennas' report: the diode stands on the gate's place
 # and the legalizer moves it to the nearest free site. A net gets diodes
 # only if no pin of it is over RATIO_MAX, the ratio that one diode_2 lifts
-# a gate's limit above (about 2,770 on met3 in the kit's rule), and the
-# nets are taken from the shortest on their guides up to WIRE_MAX um in
-# all, since each loses its wires to the detailed route (below). Nets of
+# a gate's limit above (about 2,770 on met3 in the kit's rule), and none of
+# its guides meets the box AVOID {x0 y0 x1 y1} in um, and the nets are
+# taken from the shortest on their guides up to WIRE_MAX um in all, since
+# each loses its wires to the detailed route (below). Nets of
 # the core_clk tree are left out: their wires stay (the tree is sized on
 # them above), and the groute stage gives them jumpers only. Returns the
 # diodes, the count of nets in the report, and the nets left out for the
-# tree, for their ratio and for the length bound.
-proc antenna_diodes {block report cell ratio_max wire_max} {
+# tree, for their ratio, for the box and for the length bound.
+proc antenna_diodes {block report cell ratio_max avoid wire_max} {
     set master [[ord::get_db] findMaster $cell]
     set stream [open $report]
     set net ""
@@ -253,8 +254,13 @@ proc antenna_diodes {block report cell ratio_max wire_max} {
         }
     }
     close $stream
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $avoid ax0 ay0 ax1 ay1
+    set ax0 [expr {round($ax0 * $dbu)}]; set ay0 [expr {round($ay0 * $dbu)}]
+    set ax1 [expr {round($ax1 * $dbu)}]; set ay1 [expr {round($ay1 * $dbu)}]
     set clock {}
     set over_ratio {}
+    set in_box {}
     set candidates {}
     dict for {name pins} $violating {
         set net [$block findNet $name]
@@ -266,7 +272,19 @@ proc antenna_diodes {block report cell ratio_max wire_max} {
         } elseif {[tcl::mathfunc::max {*}[dict values $pins]] > $ratio_max} {
             lappend over_ratio $name
         } else {
-            lappend candidates [list $name [guide_length $block $net]]
+            set inside 0
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                lappend in_box $name
+            } else {
+                lappend candidates [list $name [guide_length $block $net]]
+            }
         }
     }
     set diodes {}
@@ -296,7 +314,7 @@ proc antenna_diodes {block report cell ratio_max wire_max} {
         }
     }
     puts [format "eco: antenna nets with diodes on %.0f um of guides" $total]
-    return [list $diodes [dict size $violating] $clock $over_ratio $over_length]
+    return [list $diodes [dict size $violating] $clock $over_ratio $in_box $over_length]
 }
 
 # =============================================================================
@@ -465,15 +483,18 @@ global_route -end_incremental -allow_congestion
 # wires kept, a trial's route on r10's base joined none of the diodes to
 # them. Rerouted so, all 393 nets (209 mm of wire) took the continued
 # route's first iteration from 5,795 markers to 16,133 and its eighth from
-# 3,474 to 4,426, for 95 nets left over the ratio against 408; hence the
-# length bound of antenna_diodes.
+# 3,474 to 4,426, for 95 nets left over the ratio against 408. The 66
+# shortest (12,000 um of guides) still raised its fifth from 4,435 to
+# 4,818; hence the box of antenna_diodes over the middle channel's centre,
+# where the unfinished route's markers gather.
 lassign [antenna_diodes $block $reports/eco_antennas_base.rpt sky130_fd_sc_hd__diode_2 \
-             $::env(ANTENNA_DIODE_RATIO_MAX) $::env(ANTENNA_DIODE_WIRE_MAX)] \
-    antenna_diodes antenna_net_count antenna_clock antenna_over_ratio antenna_over_length
+             $::env(ANTENNA_DIODE_RATIO_MAX) $::env(ANTENNA_DIODE_AVOID) $::env(ANTENNA_DIODE_WIRE_MAX)] \
+    antenna_diodes antenna_net_count antenna_clock antenna_over_ratio antenna_in_box antenna_over_length
 if {$antenna_net_count != $base_antenna_nets} {
     error "eco: check_antennas counted $base_antenna_nets nets, its report names $antenna_net_count"
 }
-puts "eco: [llength $antenna_diodes] diodes on [expr {$antenna_net_count - [llength $antenna_clock] - [llength $antenna_over_ratio] - [llength $antenna_over_length]}] of $antenna_net_count nets over the antenna ratio; left: [llength $antenna_clock] core_clk tree nets ($antenna_clock), [llength $antenna_over_ratio] over $::env(ANTENNA_DIODE_RATIO_MAX), [llength $antenna_over_length] past the length bound"
+set antenna_left [expr {[llength $antenna_clock] + [llength $antenna_over_ratio] + [llength $antenna_in_box] + [llength $antenna_over_length]}]
+puts "eco: [llength $antenna_diodes] diodes on [expr {$antenna_net_count - $antenna_left}] of $antenna_net_count nets over the antenna ratio; left: [llength $antenna_clock] core_clk tree nets ($antenna_clock), [llength $antenna_over_ratio] over $::env(ANTENNA_DIODE_RATIO_MAX), [llength $antenna_in_box] with guides in the box, [llength $antenna_over_length] past the length bound"
 set diode_names [dict create]
 foreach diode $antenna_diodes {
     dict set diode_names [$diode getName] 1
