@@ -304,10 +304,17 @@ proc antenna_diodes {block report cell ratio_max avoid wire_max} {
             if {$inst eq "NULL"} {
                 error "eco: antenna report names no cell for $pin_name"
             }
-            lassign [$inst getLocation] x y
+            set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+            if {$iterm eq "NULL"} {
+                error "eco: antenna report names no pin $pin_name"
+            }
+            # At the pin, not at the cell's origin: closure run r11 set the
+            # diode of u_smp_o1's wmask0[3] at the macro's lower left corner,
+            # and the net's new route ran through the macro to it
+            set box [$iterm getBBox]
             set diode [odb::dbInst_create $block $master eco_antenna_[expr {[llength $diodes] + 1}]]
             $diode setOrient [$inst getOrient]
-            $diode setLocation $x $y
+            $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
             $diode setPlacementStatus PLACED
             [$diode findITerm DIODE] connect $net
             lappend diodes $diode
