@@ -185,11 +185,14 @@ Closure, mirrored (r9)        sign-off   -6.650    n/a       0.051      n/a     
 Mirror trial MR7 (r9m)        sign-off   -1.479    n/a       0.051      n/a       1,498    557,038     flow_closure_r9.rst
 Closure, timing ECO (r10)     sign-off   -2.310    n/a       0.051      n/a       827      557,038     flow_closure_r10.rst
 Closure, mirrored (r10)       sign-off   0.983     n/a       0.051      n/a       996      557,038     flow_closure_r10.rst
+Closure, eco trial t1 (r10)   eco        -0.555    n/a       n/a        n/a       3,094    557,038     flow_closure_r11.rst
+Closure, timing ECO (r11)     sign-off   -0.582    n/a       0.050      n/a       961      557,038     flow_closure_r11.rst
+Closure, mirrored (r11)       sign-off   0.734     n/a       0.050      n/a       1,148    557,038     flow_closure_r11.rst
 ============================  =========  ========  ========  =========  ========  =======  ==========  =========================
 
 Trial B's row gives its first global route before repair, where it was stopped.
 
-The eco route row of r9 gives the timing ECO stage's timing on the extracted route before its changes and the router's markers after its continued route (trial T2, whose database r9 keeps); r9m is r9's mirrored stepping run again at commit 340d347 (trial MR7), since reverted. r10 rebuilt r9's base from an empty folder with the same figures and laid out the mirrored stepping with its mended trace (commit e6e38fd).
+The eco route row of r9 gives the timing ECO stage's timing on the extracted route before its changes and the router's markers after its continued route (trial T2, whose database r9 keeps); r9m is r9's mirrored stepping run again at commit 340d347 (trial MR7), since reverted. r10 rebuilt r9's base from an empty folder with the same figures and laid out the mirrored stepping with its mended trace (commit e6e38fd). Trial t1 ran the timing ECO stage of commit 671b948 with its diode nets' wires kept on r10's routed database; its row gives the worst setup at ss of openroad on its extracted slow SPEF with constraints/func.sdc and the router's markers after its continued route. r11 rebuilt the base from an empty folder and ran the timing ECO stage of commit 5cbac86; its rows give the mirrored stepping's symbol outputs' setup, as r10's do.
 
 The placeholder netlist had the block's ports and the seven SRAM wrappers
 with arithmetic in place of the units. It served the flow before the RTL
@@ -198,10 +201,10 @@ landed and is not part of the repository.
 3 Picture
 ---------
 
-cce_routed.png shows the routed metal of closure run r9 (its final GDS,
-drawn by ``make layout-image``'s script), whose detailed route stopped
+cce_routed.png shows the routed metal of closure run r11 (its final GDS,
+drawn by ``make layout-image``), whose detailed route stopped
 after ten iterations at 5,352 router markers and, continued by the timing
-ECO stage, ten more at 3,147, with met1 in blue, met2 in
+ECO stage, ten more at 3,117, with met1 in blue, met2 in
 pink, met3 in green and met4 in amber. The macros are covered, so the
 router keeps its wires off them but for the faults of the unfinished
 route, and the upper channels carry the dense vertical traffic between
